@@ -1,0 +1,480 @@
+Dalby-SPC specification
+=======================
+
+Dalby-SPC turns the phase counts of eight two-axis grating encoder heads
+into a six-degree-of-freedom stage pose and a six-axis force command, once
+per 40 kHz servo sample. It is one flat block, ``dalby_spc``, on IHP SG13G2
+at 116 MHz, with nine 512x32 single-port SRAMs. This document is the
+specification that you verify against. The ports, the register port and the
+register map are in the interface description (``doc/interface.rst``).
+
+Operation
+---------
+
+The eight heads share one 64-bit stream (``head_valid``, ``head_tag``,
+``head_data``) at one word per cycle. Each word carries the 32-bit phase
+counts of one head's two axes. The head receivers extend every count to 40
+bits and latch all sixteen at the rising level of ``servo_strobe``.
+
+A strobe starts a sample when the servo is enabled and the engine is idle.
+The engine forms one measurement per head axis from the latched count, the
+grid-plate correction of that head and the axis reference. It solves the
+weighted least-squares problem for the pose increment, accumulates the pose,
+and runs the 12-state feedback. The force command leaves on ``force_valid``
+and ``force_cmd`` at most 480 cycles after the strobe with four MAC lanes
+(600 with three).
+
+Between samples the engine updates the controller state, moves the axis
+references, and prepares the weights and corrections of the next sample from
+the new pose. That work ends at most 2,000 cycles after the strobe, well
+inside the 2,900-cycle sample period.
+
+The measurement index is i = 2h + a, where h is the head (0 to 7) and a is
+the axis (0 for ``head_data[31:0]``, 1 for ``head_data[63:32]``). The pose
+index k runs over x, y, z, rx, ry, rz (0 to 5).
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Use
+   * - clk_core
+     - 8.620 ns (116 MHz)
+     - everything except the protocol side of the register port
+   * - clk_host
+     - 20.833 ns (48 MHz)
+     - register port, asynchronous to clk_core
+
+The block has two modes. In ``func`` both clocks run at their rates and
+``test_mode`` and ``scan_en`` are 0. In ``shift`` both clocks run at 40 ns,
+``test_mode`` and ``scan_en`` are 1, and every flip-flop shifts. Scan chains
+never mix the two domains. Clock gates are ``sg13g2_slgcp_1`` cells behind
+the ``clock_gate`` wrapper, with ``scan_en`` on the test enable.
+
+Resets
+~~~~~~
+
+Each domain has an active-low reset. Clocks run during reset.
+
+* ``rst_core_n`` is asserted asynchronously and released through a two-flop
+  reset synchronizer in clk_core. A second two-flop synchronizer takes both
+  edges of ``rst_core_n`` into clk_core as a synchronous reset. It clears the
+  SRAM enables and every clk_core register whose value reaches an SRAM input
+  register (the host access path in ``csr``), so that a reset can never
+  change an SRAM input in the middle of a clock edge.
+* ``rst_host_n`` is asserted asynchronously and released through a two-flop
+  reset synchronizer in clk_host. It also reaches the clk_core half of the
+  register port through its own synchronizer.
+* ``test_mode`` bypasses the reset synchronizers, so that the reset pins
+  control every flip-flop during scan test.
+
+The minimum assertion of either reset is 10 clk_host cycles (208 ns, which
+is 25 clk_core cycles). That covers both synchronizers of each domain, the
+synchronous reset path and the return of the register-port handshake to
+idle.
+
+.. list-table:: What a reset of one domain does
+   :header-rows: 1
+
+   * - Reset
+     - Cleared
+     - Kept
+   * - rst_core_n alone
+     - head counts and seen bits, the engine and its state (pose, references
+       and their valid bits, controller state, setpoint), configuration and
+       status registers, servo enable, force output
+     - SRAM contents, the clk_host half of the register port. A register
+       access in progress ends with reg_err.
+   * - rst_host_n alone
+     - the clk_host half of the register port, and any access that the
+       clk_core half holds but has not yet issued
+     - everything in clk_core, including an access already issued to an
+       SRAM or a register, which completes
+   * - both
+     - both of the above
+     - SRAM contents
+
+No port accepts a transfer while the logic behind it is in reset:
+``sp_ready`` is 0, head words are ignored, and ``reg_ack`` stays low while
+clk_host logic is in reset. While clk_core logic is in reset, a register
+access ends with ``reg_err``.
+
+Sample sequence
+---------------
+
+Strobe
+~~~~~~
+
+``servo_strobe`` passes an input register. A strobe rise is the first
+clk_core edge at which the strobe is sampled 1 after being sampled 0. A head
+word and a strobe rise sampled at the same edge: the word is counted in the
+latched value. At every strobe rise, processed or not, the head receivers
+latch the sixteen counts and the seen bits (seen_h is 1 when head h sent a
+word since the previous strobe rise), and clear the seen bits. The engine
+starts a sample at a strobe rise when the servo is enabled (``CTRL.ENABLE``
+sampled at that edge) and the engine is idle. A strobe rise while the engine
+is busy is ignored for the solve, sets ``STICKY.STROBE_BUSY`` and counts in
+``IGNORED``. A strobe rise with the servo disabled starts nothing. Strobe rises less than
+32 cycles apart are outside this specification.
+
+The setpoint port is always ready outside reset. The last setpoint accepted
+at or before the strobe rise is used by the sample, and the previous one is
+used again when none arrived.
+
+First sample
+~~~~~~~~~~~~
+
+The first started sample after a core reset, or after ``CTRL.ENABLE`` goes
+from 0 to 1, only sets up the references and sends no command:
+
+1. The counts are latched as for every strobe.
+2. The weights and corrections are computed from the current pose (the pose
+   that the host wrote while the servo was off).
+3. Every axis reference is loaded, ref_i = m_i (defined below), and
+   valid_i = seen_h.
+4. The controller state x and the stored product C x are cleared, and the
+   consecutive-drop count is cleared.
+
+Normal sample
+~~~~~~~~~~~~~
+
+1. For each head that was not seen, both axis valid bits are cleared.
+2. Axis i is active when valid_i is 1 and its weight w_i is not 0. Inactive
+   axes take part with weight 0 and dy 0.
+3. dy_i is formed for every active axis. If any active dy saturates, the
+   sample is dropped (``STICKY.DY_SAT``).
+4. The normal equations, the Cholesky factorization and the back
+   substitution give d_pose. If any pivot is not above ``PIVOT_MIN``, the
+   sample is dropped (``STICKY.PIVOT``).
+5. An accepted sample adds d_pose to the pose, forms the error, sends the
+   force command, and clears the consecutive-drop count.
+6. Between samples, after an accepted sample: the controller state is
+   updated and C x is formed; each valid reference is advanced by its
+   Jacobian row times d_pose; each axis that is not valid but whose head was
+   seen is loaded, ref_i = m_i, and becomes valid.
+7. After every started sample, accepted or dropped, the weights and
+   corrections of the next sample are computed from the pose.
+
+A dropped sample holds the pose, the references, their valid bits (apart from
+step 1), the controller state and C x, and sends the previous force command
+again with ``force_valid``. It increments ``DROPS`` and the consecutive-drop
+count.
+
+When the consecutive-drop count reaches ``DROP_LIMIT`` (not 0), the force
+command of that sample is zero, ``CTRL.ENABLE`` is cleared and
+``STATUS.FAULT`` is set. The servo can be enabled again only after the host
+writes the pose, which clears ``STATUS.FAULT``. Without this rule a pivot that
+fails at a seam would fail at every later sample, because the weights come
+from the held pose, and the stage would be driven by a constant force.
+
+The servo is off (``STATUS.IDLE``) when ``CTRL.ENABLE`` is 0 and the engine
+has finished the sample and the between-sample work that were running when
+the enable was cleared. Pose writes and coefficient-macro writes end with
+``reg_err`` unless the servo is off.
+
+Arithmetic
+----------
+
+Every value is a two's complement integer with an implied scale, given as
+the weight of its least significant bit (LSB). Two operations are used
+throughout:
+
+* rnd_s(v) = floor((v + 2^(s-1)) / 2^s) for s > 0, and v for s = 0
+  (round half up, computed without overflow).
+* sat_n(v) clamps v to [-2^(n-1), 2^(n-1) - 1].
+
+A dot product is accumulated exactly in 48-bit two's complement, wrapping at
+2^48, and the order of its terms is free. Every write-back of an engine
+result is sat25(rnd_s(acc)) for the shift s given below. The engine's
+products are exact. A product of two computed 25-bit values (c a factor of
+the pair) is formed in two passes on the 25x18 lanes:
+a * c = (a * (c >>> 7)) * 2^7 + a * (c & 127), which is the exact product.
+
+Counts and measurements
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each head receiver keeps a 40-bit count per axis, cleared by core reset. A
+word with 32-bit value p updates the count c to
+c + sext40((p - c[31:0]) mod 2^32).
+
+The correction corr_i (16 bits, LSB 1/16 count) comes from the grid-error
+interpolator. The measurement, in units of 2^-8 count and modulo 2^48, is::
+
+   m_i = (L_i * 2^8 - corr_i * 2^4) mod 2^48
+
+where L_i is the latched count. The reference ref_i is a 48-bit word in the
+same units and modulo. The increment, LSB 1/16 count, is::
+
+   diff_i = signed48((m_i - ref_i) mod 2^48)
+   dy_i   = sat25(rnd_4(diff_i))
+
+dy_i saturates when rnd_4(diff_i) lies outside the 25-bit range.
+
+Weighted normal equations
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+H_ik is the Jacobian (18-bit signed, LSB 2^-16) from the coefficient macro.
+w_i is the weight (17-bit unsigned, LSB 2^-16, 0 to 65536) for active axes
+and 0 otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Accumulated sum
+     - Shift
+     - LSB
+   * - wdy_i
+     - w_i * dy_i
+     - 16
+     - 2^-4
+   * - g_il
+     - w_i * H_il
+     - 10
+     - 2^-22
+   * - N_kl (k <= l)
+     - sum over i of H_ik * g_il
+     - 20
+     - 2^-18
+   * - b_k
+     - sum over i of H_ik * wdy_i
+     - 16
+     - 2^-4
+
+N_lk equals N_kl.
+
+Cholesky factorization and back substitution
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The factor L (LSB 2^-20) is kept below the diagonal. Its diagonal is not
+stored; the reciprocal r_j = 1/L_jj (LSB 2^-20) is used instead. For
+j = 0 to 5, in order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Accumulated sum
+     - Shift
+     - LSB
+   * - d_j
+     - N_jj * 2^22 - sum over k < j of L_jk * L_jk
+     - 22
+     - 2^-18
+   * - r_j
+     - rsqrt(d_j), defined below
+     -
+     - 2^-20
+   * - u_ij (i > j)
+     - N_ij * 2^22 - sum over k < j of L_ik * L_jk
+     - 22
+     - 2^-18
+   * - L_ij (i > j)
+     - u_ij * r_j
+     - 18
+     - 2^-20
+   * - v_j
+     - b_j * 2^20 - sum over k < j of L_jk * z_k
+     - 20
+     - 2^-4
+   * - z_j
+     - v_j * r_j
+     - 20
+     - 2^-4
+
+If d_j is not above ``PIVOT_MIN`` (signed compare), the sample is dropped at
+that column. Back substitution then runs for i = 5 down to 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Accumulated sum
+     - Shift
+     - LSB
+   * - q_i
+     - z_i * 2^20 - sum over k > i of L_ki * x_k
+     - 20
+     - 2^-4
+   * - x_i = d_pose_i
+     - q_i * r_i
+     - 20
+     - 2^-4
+
+The products L * L, L * z, L * x, u * r, v * r and q * r are two-pass
+products.
+
+Reciprocal square root
+~~~~~~~~~~~~~~~~~~~~~~
+
+rsqrt takes d (25-bit, 1 or more, LSB 2^-18) and returns r (LSB 2^-20):
+
+1. Normalize. Let n be the bit index of the leading one of d (0 to 23), and
+   s = (23 - n) rounded down to an even number. m = d * 2^s lies in
+   [2^22, 2^24).
+2. Seed. idx = m[23:18] (16 to 63) and f = m[17:10].
+   y0 = T[idx] - floor(D[idx] * f / 2^8), where
+   T[j] = round(2^16 / sqrt(j / 64)) and D[j] = T[j] - round(2^16 /
+   sqrt((j + 1) / 64)), rounding half up. y0 approximates 2^16 / sqrt(m /
+   2^24).
+3. Newton step, all divisions by a power of two rounding down::
+
+      p1 = floor(y0 * y0 / 2^16)
+      q  = floor(floor(m / 2^6) * p1 / 2^18)
+      t  = 3 * 2^16 - q
+      y1 = floor(y0 * t / 2^17)
+
+4. Scale. r = sat25(y1 * 2^(s/2 + 1)).
+
+The unit has its own multiplier and a latency of 12 cycles at most.
+
+Pose, error and controller
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pose is six 48-bit words (LSB 2^-4 unit), where a translation unit is
+one count and a rotation unit is 2^-27 rad. An accepted sample adds
+sext48(x_k) to pose_k, wrapping at 2^48. The setpoint sp_k is 32 bits with
+the same LSB. The error is e_k = sat25(sext48(sp_k) - pose_k) (LSB 2^-4),
+formed from the updated pose.
+
+A (12x12), B (12x6), C (6x12) and D (6x6) are 18-bit signed coefficients
+(LSB 2^-12). The state x (12 words) and the stored product cx (6 words) are
+25-bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Accumulated sum
+     - Shift
+     - LSB
+     - When
+   * - force_m
+     - cx_m * 2^8 + sum over k of D_mk * e_k
+     - 12, then sat24
+     - 2^-4
+     - after the solve
+   * - x_j (new)
+     - sum over l of A_jl * x_l + sum over k of B_jk * e_k
+     - 12
+     - 2^-4
+     - between samples, from the old x
+   * - cx_m
+     - sum over j of C_mj * x_j (new)
+     - 8
+     - 2^-8
+     - between samples
+
+force_m = sat24(rnd_12(acc)) goes out as ``force_cmd[24m +: 24]``.
+
+Reference advance
+~~~~~~~~~~~~~~~~~
+
+After an accepted sample, every valid reference moves by its Jacobian row
+times the rounded d_pose, keeping fraction bits::
+
+   ref_i = (ref_i + rnd_12(sum over k of H_ik * x_k)) mod 2^48
+
+The rounding remainder of d_pose therefore comes back in the next dy, so the
+pose error stays bounded instead of drifting by the discarded remainder of
+every sample.
+
+Handover and grid-error interpolation
+-------------------------------------
+
+Four grid plates tile the plane around the origin. A head's plate position
+is its offset (coefficient words, 32-bit signed, counts) added to the pose
+translation in counts::
+
+   X_h = (pose_0 >>> 4) + off_x_h
+   Y_h = (pose_1 >>> 4) + off_y_h
+
+Rotation is not applied to the offsets. The head is on a plate when both
+coordinates lie in [-2^27, 2^27). The plate is p = 2 * (Y_h < 0) +
+(X_h >= 0): plate 0 north-west, 1 north-east, 2 south-west, 3 south-east.
+The local coordinates are u = X_h[26:0] and v = Y_h[26:0].
+
+Weight
+~~~~~~
+
+The distance to the nearest plate edge, seam or outer edge, is
+dist = min(u, 2^27 - 1 - u, v, 2^27 - 1 - v). The ramp index is
+min(floor(dist / 2^16), 63), and w_h is the ramp word at that index
+(bits 16:0). A head off every plate has weight 0. Both axes of a head get
+its weight, before the activity rule of the sample sequence.
+
+Correction
+~~~~~~~~~~
+
+Each plate holds 32x32 nodes, 2^22 counts apart. A node word holds the
+axis-A correction in bits 15:0 and the axis-B correction in bits 31:16, both
+signed, LSB 1/16 count. Row r of plate p lies in the plate's even macro for
+even r and in its odd macro for odd r, at word (r >> 1) * 32 + c.
+
+col = min(u[26:22], 30), and fx = u[21:14], or 255 when u[26:22] is 31.
+row and fy follow from v in the same way. The four nodes n_rc with r in
+{row, row + 1} and c in {col, col + 1} are read (two cycles, because the two
+rows lie in different macros). With wx = 256 - fx for c = col and fx
+otherwise, and wy likewise from fy::
+
+   corr = sat16(rnd_16(sum over the four nodes of n_rc * wx * wy))
+
+for each axis. A head off every plate has corrections of 0.
+
+Memories
+--------
+
+All nine memories are ``RM_IHPSG13_1P_512x32_c2_bm_bist`` behind the
+``sram_512x32`` wrapper. The wrapper registers the address, enables and
+write data, and registers ``A_DOUT`` beside the macro, because the
+macro's clock-to-output at the slow corner is 6.45 ns of the 8.62 ns
+period. A read request presented in cycle t returns its word in cycle t + 3.
+``A_BM`` is tied high (whole-word writes), the BIST pins are tied off and
+``A_DLY`` is tied to 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Contents
+   * - map0_even, map0_odd to map3_even, map3_odd
+     - grid-plate maps, even and odd node rows of plates 0 to 3
+   * - coef
+     - Jacobian, weight ramp, head offsets and controller matrices
+
+.. list-table:: Coefficient macro
+   :header-rows: 1
+
+   * - Words
+     - Contents
+     - Format
+   * - 0x000 to 0x05F
+     - H, word 6i + k
+     - 18-bit signed, LSB 2^-16
+   * - 0x060 to 0x09F
+     - weight ramp, 64 entries
+     - 17-bit unsigned, LSB 2^-16
+   * - 0x0A0 to 0x12F
+     - A, word 12j + l
+     - 18-bit signed, LSB 2^-12
+   * - 0x130 to 0x177
+     - B, word 6j + k
+     - 18-bit signed, LSB 2^-12
+   * - 0x178 to 0x1BF
+     - C, word 12m + j
+     - 18-bit signed, LSB 2^-12
+   * - 0x1C0 to 0x1E3
+     - D, word 6m + k
+     - 18-bit signed, LSB 2^-12
+   * - 0x1F0 to 0x1FF
+     - head offsets, off_x_h at 0x1F0 + 2h, off_y_h at 0x1F1 + 2h
+     - 32-bit signed, counts
+
+Bits above a field's width are ignored. Words 0x1E4 to 0x1EF are unused.
+
+The engine has priority on every macro. A host access waits for a free
+cycle of its macro, at most one sample.
