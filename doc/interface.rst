@@ -3,7 +3,7 @@ Dalby-SPC interface
 
 This page describes what you see at the ports and registers of
 ``dalby_spc``. The behaviour behind them, with every number format, is in the
-specification (``doc/specification.rst``).
+Dalby-SPC specification.
 
 Ports
 -----
@@ -237,12 +237,13 @@ Registers
      - DROP_LIMIT
      - RW
      - 4
-     - [3:0] consecutive drops that stop the servo, 0 for no limit
+     - [3:0] consecutive drops that stop the servo, 0 acts as 1
    * - 0x0006
      - SAMPLES
      - RO
      - 0
-     - accepted samples, wrapping at 2^32
+     - accepted samples, wrapping at 2^32 (the first sample after reset or
+       enable does not count)
    * - 0x0007
      - DROPS
      - RO

@@ -6,7 +6,7 @@ into a six-degree-of-freedom stage pose and a six-axis force command, once
 per 40 kHz servo sample. It is one flat block, ``dalby_spc``, on IHP SG13G2
 at 116 MHz, with nine 512x32 single-port SRAMs. This document is the
 specification that you verify against. The ports, the register port and the
-register map are in the interface description (``doc/interface.rst``).
+register map are in the Dalby-SPC interface description.
 
 Operation
 ---------
@@ -118,7 +118,7 @@ word since the previous strobe rise), and clear the seen bits. The engine
 starts a sample at a strobe rise when the servo is enabled (``CTRL.ENABLE``
 sampled at that edge) and the engine is idle. A strobe rise while the engine
 is busy is ignored for the solve, sets ``STICKY.STROBE_BUSY`` and counts in
-``IGNORED``. A strobe rise with the servo disabled starts nothing. Strobe rises less than
+``IGNORED``, whatever ``CTRL.ENABLE`` is. A strobe rise with the servo disabled starts nothing. Strobe rises less than
 32 cycles apart are outside this specification.
 
 The setpoint port is always ready outside reset. The last setpoint accepted
@@ -136,8 +136,9 @@ from 0 to 1, only sets up the references and sends no command:
    that the host wrote while the servo was off).
 3. Every axis reference is loaded, ref_i = m_i (defined below), and
    valid_i = seen_h.
-4. The controller state x and the stored product C x are cleared, and the
-   consecutive-drop count is cleared.
+4. The controller state x, the stored product C x, the held force command
+   and the consecutive-drop count are cleared. Nothing is sent, and the
+   sample counts neither in ``SAMPLES`` nor in ``DROPS``.
 
 Normal sample
 ~~~~~~~~~~~~~
@@ -159,17 +160,24 @@ Normal sample
 7. After every started sample, accepted or dropped, the weights and
    corrections of the next sample are computed from the pose.
 
+The reference loads of step 6 and the seen bits reported in ``HEADS`` use
+the counts, corrections and seen bits of the strobe rise that started the
+sample. A later strobe rise, ignored because the engine is busy, does not
+change them.
+
 A dropped sample holds the pose, the references, their valid bits (apart from
 step 1), the controller state and C x, and sends the previous force command
 again with ``force_valid``. It increments ``DROPS`` and the consecutive-drop
 count.
 
-When the consecutive-drop count reaches ``DROP_LIMIT`` (not 0), the force
-command of that sample is zero, ``CTRL.ENABLE`` is cleared and
+The consecutive-drop count saturates at 15. When it reaches ``DROP_LIMIT``
+(a value of 0 acts as 1), the force command of that sample is zero, ``CTRL.ENABLE`` is cleared and
 ``STATUS.FAULT`` is set. The servo can be enabled again only after the host
-writes the pose, which clears ``STATUS.FAULT``. Without this rule a pivot that
-fails at a seam would fail at every later sample, because the weights come
-from the held pose, and the stage would be driven by a constant force.
+writes the pose, because any accepted write to a ``POSE`` register clears
+``STATUS.FAULT``. A drop does not clear by itself, because the weights and the
+valid bits cannot change while the pose is held. Without the limit a pivot
+that fails at a seam would fail at every later sample, and the stage would be
+driven by a constant force.
 
 The servo is off (``STATUS.IDLE``) when ``CTRL.ENABLE`` is 0 and the engine
 has finished the sample and the between-sample work that were running when
@@ -286,8 +294,8 @@ j = 0 to 5, in order:
      - 20
      - 2^-4
 
-If d_j is not above ``PIVOT_MIN`` (signed compare), the sample is dropped at
-that column. Back substitution then runs for i = 5 down to 0:
+If d_j is not above ``PIVOT_MIN`` or not above 0 (signed compares), the
+sample is dropped at that column. Back substitution then runs for i = 5 down to 0:
 
 .. list-table::
    :header-rows: 1
@@ -339,7 +347,8 @@ The pose is six 48-bit words (LSB 2^-4 unit), where a translation unit is
 one count and a rotation unit is 2^-27 rad. An accepted sample adds
 sext48(x_k) to pose_k, wrapping at 2^48. The setpoint sp_k is 32 bits with
 the same LSB. The error is e_k = sat25(sext48(sp_k) - pose_k) (LSB 2^-4),
-formed from the updated pose.
+formed from the updated pose. The difference is formed exactly (49 bits)
+before it is saturated.
 
 A (12x12), B (12x6), C (6x12) and D (6x6) are 18-bit signed coefficients
 (LSB 2^-12). The state x (12 words) and the stored product cx (6 words) are
@@ -379,6 +388,8 @@ times the rounded d_pose, keeping fraction bits::
 
    ref_i = (ref_i + rnd_12(sum over k of H_ik * x_k)) mod 2^48
 
+The rounded sum is not saturated. It is added as a sign-extended 48-bit
+value.
 The rounding remainder of d_pose therefore comes back in the next dy, so the
 pose error stays bounded instead of drifting by the discarded remainder of
 every sample.

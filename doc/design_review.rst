@@ -1,0 +1,187 @@
+Design review
+=============
+
+The plan was reviewed against the hand-off sheet before design work. Each
+row gives a failing case that the review worked through, its severity, the
+fix or the reason for none, and the test or run that covers it. Runs named
+``workload``, ``registers``, ``review``, ``reset_core``, ``reset_host`` and
+``reset_both`` are the top-level testbench's runs (see the verification
+page). The status column says whether that test or run has passed on the
+design as it stands.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 22 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - At the start of the normal equations the live words (16 dy, 8
+       weights, 12 states, 6 C x, a Jacobian row with its products) exceed
+       a 48-word operand file, and 16 dy loads through one port need 16
+       cycles, not 12.
+     - high
+     - A separate state bank holds pose, references, setpoint, x and C x.
+       The load phase is budgeted at 20 cycles.
+     - live-word table of the reference model; ``workload``
+     - open
+   * - 2
+     - At three lanes with eight accumulators each, the 27 sums of the
+       normal equations do not fit (24 accumulators).
+     - high
+     - Accumulators per lane = ceil((27 + LANES) / LANES).
+     - trial synthesis at the chosen LANES in the run table; latency figure
+       of ``workload``
+     - open
+   * - 3
+     - Cutting a computed 25-bit factor to 18 bits gives a fixed gain error
+       that the accumulated pose carries in proportion to travel.
+     - medium
+     - Products of two computed values take two passes (high 18 bits, then
+       the low 7). b is formed as h times (w dy).
+     - solve error of the reference model against double precision;
+       ``workload`` bit-exact against the model
+     - open
+   * - 4
+     - Reloading A, B, C and D takes about 55 us, so at least two samples
+       would run with a mix of old and new matrices.
+     - medium
+     - Coefficient writes end with reg_err unless the servo is off.
+     - ``registers``, ``review`` (write while enabled, read-back unchanged)
+     - open
+   * - 5
+     - A head that was silent resumes with a two-sample dy, and a dropped
+       sample loses the motion latched in it.
+     - high
+     - References move only at accepted samples. Silent heads lose their
+       valid bit (see row 12). A saturated active dy drops the sample.
+     - ``review`` (silent head, dropped sample and recovery)
+     - open
+   * - 6
+     - The first sample after a reset starts from zero references, so every
+       dy saturates and the command goes to full scale.
+     - high
+     - The first sample after a reset or an enable only loads references
+       and sends no command.
+     - ``review`` (first strobe after enable); ``reset_core``
+     - open
+   * - 7
+     - A host reset of 8 cycles during a queued SRAM write, then a read, is
+       completed by the old access's acknowledge with stale data.
+     - high
+     - The clk_core half copies the access on acceptance, is reset by
+       rst_host_n through its own synchronizer and drops a queued access.
+       The minimum reset is 10 clk_host cycles.
+     - ``reset_host`` (reset while an access waits for a busy SRAM, then a
+       read in the first cycle after the reset)
+     - open
+   * - 8
+     - An asynchronous core reset near an SRAM clock edge drops A_MEN and
+       A_WEN inside their hold window while the address has already
+       cleared, so a stray word is written.
+     - medium
+     - SRAM enables are cleared by a reset whose assertion is synchronized
+       too. Address, data, read-data and error hold registers have no reset.
+     - ``reset_core`` (core reset at each cycle offset of a map write, then
+       read-back of the neighbouring words)
+     - open
+   * - 9
+     - A 60 um plate channel is 66% full with the pair's registers, delay
+       cells and ties before any clock buffer, and the platform's 40 um
+       halo leaves no row at all.
+     - high
+     - 90 um channels, A_BM tied high, one write-data register per plate,
+       SRAM clocks about 0.4 ns early, halos set by the floorplan script.
+     - placement run: channel check of the floorplan script; zero
+       global-route overflow at the channel mouths
+     - open
+   * - 10
+     - A ceiling of 62,000 cells lets the size check pass up to 93,000, and
+       the latency figure comes from one run only.
+     - low
+     - The ceiling stays at twice the estimate. The planned size is held by
+       the cell count at the first synthesis and the LANES rule. Every run
+       asserts the latency bound on every sample.
+     - cell count in the run table; latency assertion in every run
+     - open
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 22 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 11
+     - The stage moves 0.25 d_pose LSB per sample under eight equal heads.
+       Each solution rounds to 0 while every reference loads its new count,
+       so the pose never moves. The pose error grows without bound.
+     - high
+     - References are advanced by the Jacobian row times the rounded
+       d_pose, with 8 fraction bits, so the remainder comes back in the next
+       dy.
+     - ``review`` (slow constant-velocity move over 200 samples);
+       reference model drift figure
+     - open
+   * - 12
+     - Head 3 misses one interval. Its old count becomes its reference, and
+       when it resumes it reports two samples of motion, which the solve
+       spreads into the pose for good.
+     - high
+     - A head that was not seen loses its valid bit. It is loaded at the
+       next accepted sample in which it was seen, with weight 0 in that
+       sample.
+     - ``review`` (silent head)
+     - open
+   * - 13
+     - A pivot that fails at a seam fails again at every later sample,
+       because the weights come from the held pose. The stage is driven by
+       a constant force with only a sticky bit set.
+     - high
+     - After DROP_LIMIT consecutive drops the command is zero, the servo is
+       disabled and FAULT is set. Enabling again needs a pose write.
+     - ``review`` (drop limit), ``registers`` (enable while FAULT)
+     - open
+   * - 14
+     - The first references take a correction computed at an old pose, so
+       the next sample reads the map difference as motion.
+     - high
+     - The first sample computes weights and corrections at the current
+       pose before it loads the references.
+     - ``review`` (first strobe after enable at a pose with a non-zero
+       correction)
+     - open
+   * - 15
+     - An asynchronous core reset clears the logic that feeds the SRAM
+       input registers just before an edge, so the enables can capture a 1
+       while the address is half cleared. A host reset can also damage the
+       address that the clk_core half copies.
+     - medium
+     - Every clk_core register that feeds an SRAM input register is reset
+       synchronously from the synchronizer that clears the enables. The
+       host-side address, data and direction registers have no reset.
+     - ``reset_core``, ``reset_host``; four-state simulation after reset
+     - open
+   * - 16
+     - Clearing ENABLE 100 cycles after a strobe lets the host write a new
+       pose and coefficients while the sample still runs, so the sample
+       mixes old and new values.
+     - medium
+     - The servo is off only when ENABLE is 0 and the engine is idle
+       (STATUS.IDLE). Pose and coefficient writes end with reg_err until
+       then.
+     - ``review`` (disable, pose write refused, then accepted once idle)
+     - open
