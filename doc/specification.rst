@@ -147,7 +147,8 @@ Normal sample
 2. Axis i is active when valid_i is 1 and its weight w_i is not 0. Inactive
    axes take part with weight 0 and dy 0.
 3. dy_i is formed for every active axis. If any active dy saturates, the
-   sample is dropped (``STICKY.DY_SAT``).
+   sample is dropped (``STICKY.DY_SAT``). A saturated solve result drops it
+   too (see Arithmetic).
 4. The normal equations, the Cholesky factorization and the back
    substitution give d_pose. If any pivot is not above ``PIVOT_MIN``, the
    sample is dropped (``STICKY.PIVOT``).
@@ -315,6 +316,12 @@ sample is dropped at that column. Back substitution then runs for i = 5 down to 
 
 The products L * L, L * z, L * x, u * r, v * r and q * r are two-pass
 products.
+
+If the write-back of any b_k, v_j, z_j, q_i or x_i saturates, the sample is
+dropped and ``STICKY.DY_SAT`` is set, as for a saturated dy. With the
+Jacobian of a typical head layout this happens only above about 2^20 / N_kk
+counts of motion in one sample, far above the stage's speed, but a
+saturated solve must never be accepted.
 
 Reciprocal square root
 ~~~~~~~~~~~~~~~~~~~~~~
