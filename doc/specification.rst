@@ -119,7 +119,8 @@ starts a sample at a strobe rise when the servo is enabled (``CTRL.ENABLE``
 sampled at that edge) and the engine is idle. A strobe rise while the engine
 is busy is ignored for the solve, sets ``STICKY.STROBE_BUSY`` and counts in
 ``IGNORED``, whatever ``CTRL.ENABLE`` is. A strobe rise with the servo disabled starts nothing. Strobe rises less than
-32 cycles apart are outside this specification.
+32 cycles apart are outside this specification. A strobe that is high when a core
+reset ends is not a rise until it has been sampled 0 once.
 
 The setpoint port is always ready outside reset. The last setpoint accepted
 at or before the strobe rise is used by the sample, and the previous one is
