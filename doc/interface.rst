@@ -169,8 +169,12 @@ and, for a read without error, ``reg_rdata``. If ``reg_req`` is still 1 in
 the cycle after ``reg_ack``, that is a new access. The host may lower
 ``reg_req`` before ``reg_ack`` only by resetting the clk_host domain.
 
-An access that ends with ``reg_err`` changes nothing. ``reg_rdata`` is 0
-with ``reg_err``.
+An access that ends with ``reg_err`` changes nothing, with one exception:
+a write that a core reset cuts short after the word was issued to its SRAM
+ends with ``reg_err`` and leaves either the old or the new word.
+``reg_rdata`` is 0 with ``reg_err``. An access presented in the first two
+clk_host cycles after ``rst_core_n`` rises also ends with ``reg_err``,
+because the release has not yet reached clk_host.
 
 Address map
 ~~~~~~~~~~~
@@ -334,4 +338,7 @@ Where accesses meet
      - The waiting access is dropped and never performed. A new access after
        the reset returns its own data.
    * - Core reset during a register access
-     - The access ends with reg_err. No SRAM word is written by the reset.
+     - The access ends with reg_err. No SRAM word is written by the reset. A
+       write already issued leaves the old or the new word.
+   * - Engine event and a write of 1 to the same STICKY bit in one cycle
+     - The event wins, so the bit stays set.
