@@ -318,8 +318,9 @@ sample is dropped at that column. Back substitution then runs for i = 5 down to 
 The products L * L, L * z, L * x, u * r, v * r and q * r are two-pass
 products.
 
-If the write-back of any b_k, v_j, z_j, q_i or x_i saturates, the sample is
-dropped and ``STICKY.DY_SAT`` is set, as for a saturated dy. With the
+If every pivot passes but the write-back of any b_k, v_j, z_j, q_i or x_i
+saturated, the sample is dropped and ``STICKY.DY_SAT`` is set, as for a
+saturated dy. A pivot failure takes precedence. With the
 Jacobian of a typical head layout this happens only above about 2^20 / N_kk
 counts of motion in one sample, far above the stage's speed, but a
 saturated solve must never be accepted.
