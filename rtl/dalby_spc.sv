@@ -1,7 +1,7 @@
 // Dalby-SPC top
 
 module dalby_spc #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic          head_valid,
   input  logic [2:0]    head_tag,

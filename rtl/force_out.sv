@@ -3,6 +3,7 @@
 module force_out (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         sample_start,
   input  logic         result_valid,
   input  logic [2:0]   result_axis,
@@ -33,32 +34,59 @@ module force_out (
   end
 
   // collect axes 0 to 4, send with axis 5
-  always_ff @(posedge clk) begin
-    if (result_valid && result_axis != 3'd5) begin
-      staged[24*result_axis +: 24] <= limited;
+  for (genvar m = 0; m < 5; m++) begin : g_axis
+    logic        axis_clk;
+    logic [23:0] axis_word;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (result_valid && result_axis == 3'(m)),
+      .test_enable (scan_en),
+      .gated_clk   (axis_clk)
+    );
+
+    always_ff @(posedge axis_clk) begin
+      axis_word <= limited;
     end
+
+    assign staged[24*m +: 24] = axis_word;
   end
 
   assign commit = result_valid && result_axis == 3'd5;
   assign send   = commit || resend || send_zero;
 
+  // load or clear the command
+  logic command_clk;
+
+  clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (commit || send_zero || clear),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      force_cmd <= 144'd0;
+    end else if (send_zero || clear) begin
+      force_cmd <= 144'd0;
+    end else begin
+      force_cmd <= {limited, staged};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       force_valid  <= 1'b0;
-      force_cmd    <= 144'd0;
       latency_last <= 16'd0;
       elapsed      <= 16'd0;
     end else begin
       force_valid <= send;
-      if (send_zero || clear) begin
-        force_cmd <= 144'd0;
-      end else if (commit) begin
-        force_cmd <= {limited, staged};
-      end
 
-      // count cycles from the strobe rise
+      // Start at 3 because the pin register and the rise detector put
+      // sample_start two cycles after the edge that first samples the strobe.
       if (sample_start) begin
-        elapsed <= 16'd1;
+        elapsed <= 16'd3;
       end else if (elapsed != 16'hffff) begin
         elapsed <= elapsed + 16'd1;
       end

@@ -18,6 +18,7 @@ module mac_lane #(
   input  logic        op_dest_rf,
   input  logic [3:0]  op_target,
   input  logic [3:0]  op_target_index,
+  input  logic        op_check,
   input  logic [24:0] a_data,
   input  logic [24:0] b_data,
   input  logic [17:0] b_const,
@@ -29,7 +30,8 @@ module mac_lane #(
   output logic [3:0]  result_target,
   output logic [3:0]  result_index,
   output logic [24:0] result_data,
-  output logic [47:0] result_wide
+  output logic [40:0] result_wide,
+  output logic        write_saturated
 );
 
   localparam logic [2:0] B_CONST = 3'd0;
@@ -40,8 +42,8 @@ module mac_lane #(
   // control pipeline, one slot per stage
   logic       valid_s [1:5];
   logic       wb_s    [1:5];
-  logic [2:0] pshift_s[1:3];
-  logic       neg_s   [1:2];
+  logic       pshift_s[1:3];
+  logic       negate_reg;
   logic       clear_s [1:3];
   logic [3:0] acc_s   [1:3];
   logic [2:0] rshift_s[1:4];
@@ -49,6 +51,7 @@ module mac_lane #(
   logic       rf_s    [1:5];
   logic [3:0] tgt_s   [1:5];
   logic [3:0] tidx_s  [1:5];
+  logic       check_s [1:5];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -67,8 +70,8 @@ module mac_lane #(
   end
 
   always_ff @(posedge clk) begin
-    pshift_s[1] <= op_product_shift;
-    neg_s[1]    <= op_negate;
+    pshift_s[1] <= op_product_shift == 3'd1 || op_product_shift == 3'd3 || op_product_shift == 3'd4;
+    negate_reg  <= op_negate;
     clear_s[1]  <= op_clear;
     acc_s[1]    <= op_acc;
     rshift_s[1] <= op_round_shift;
@@ -76,7 +79,7 @@ module mac_lane #(
     rf_s[1]     <= op_dest_rf;
     tgt_s[1]    <= op_target;
     tidx_s[1]   <= op_target_index;
-    neg_s[2]    <= neg_s[1];
+    check_s[1]  <= op_check;
     for (int k = 2; k <= 3; k++) begin
       pshift_s[k] <= pshift_s[k-1];
       clear_s[k]  <= clear_s[k-1];
@@ -90,6 +93,7 @@ module mac_lane #(
       rf_s[k]     <= rf_s[k-1];
       tgt_s[k]    <= tgt_s[k-1];
       tidx_s[k]   <= tidx_s[k-1];
+      check_s[k]  <= check_s[k-1];
     end
   end
 
@@ -98,13 +102,26 @@ module mac_lane #(
   logic signed [17:0] b_reg;
   logic signed [17:0] b_next;
 
+  // Scale a plain operand through B rather than a wide shifter on the
+  // product, so that the accumulator path only chooses between 2^0 and 2^7.
+  logic signed [17:0] b_scale;
+
+  always_comb begin
+    case (op_product_shift)
+      3'd2:    b_scale = 18'sd256;
+      3'd3:    b_scale = 18'sd8192;
+      3'd4:    b_scale = 18'sd32768;
+      default: b_scale = 18'sd1;
+    endcase
+  end
+
   always_comb begin
     case (op_b_select)
       B_CONST: b_next = b_const;
       B_HIGH:  b_next = b_data[24:7];
       B_LOW:   b_next = {11'd0, b_data[6:0]};
       B_WORD:  b_next = b_data[17:0];
-      default: b_next = 18'sd1;
+      default: b_next = b_scale;
     endcase
   end
 
@@ -113,25 +130,86 @@ module mac_lane #(
     b_reg <= b_next;
   end
 
-  // multiply, first stage: two partial products
-  logic signed [34:0] part_low;
-  logic signed [33:0] part_high;
+  // multiply, first stage: radix-4 Booth rows reduced to sum and carry
+  // Each row is kept as an unsigned field with its sign bit inverted, and
+  // ROW_SIGNS adds back the constant that this leaves out. A subtraction
+  // negates every Booth digit, which negates the product exactly.
+  localparam logic [42:0] ROW_SIGNS = 43'h55556000000;
 
-  always_ff @(posedge clk) begin
-    part_low  <= a_reg * $signed({1'b0, b_reg[8:0]});
-    part_high <= a_reg * $signed(b_reg[17:9]);
+  logic [42:0] row [11];
+  logic [18:0] b_digits;
+  logic [25:0] a_once;
+  logic [25:0] a_twice;
+
+  assign b_digits = {b_reg, 1'b0};
+  assign a_once   = {a_reg[24], a_reg};
+  assign a_twice  = {a_reg, 1'b0};
+
+  for (genvar j = 0; j < 9; j++) begin : g_row
+    logic [2:0]  digit;
+    logic        once;
+    logic        twice;
+    logic        minus;
+    logic [25:0] field;
+
+    assign digit = b_digits[2*j +: 3];
+    assign once  = digit[0] ^ digit[1];
+    assign twice = digit == 3'b100 || digit == 3'b011;
+    assign minus = negate_reg ^ (digit[2] && !(digit[1] && digit[0]));
+    assign field = ((once ? a_once : 26'd0) | (twice ? a_twice : 26'd0)) ^ {26{minus}};
+
+    assign row[j]      = 43'({~field[25], field[24:0]}) << (2 * j);
+    assign row[9][2*j] = minus;
+    if (j < 8) begin : g_gap
+      assign row[9][2*j+1] = 1'b0;
+    end
   end
 
-  // multiply, second stage: sum, negated when subtracting
-  logic [42:0] term_low;
-  logic [42:0] term_high;
-  logic [42:0] product;
+  assign row[9][42:17] = '0;
+  assign row[10]       = ROW_SIGNS;
 
-  assign term_low  = 43'(part_low) ^ {43{neg_s[2]}};
-  assign term_high = {part_high[33:0], 9'd0} ^ {43{neg_s[2]}};
+  function automatic logic [85:0] compress(logic [42:0] x, logic [42:0] y, logic [42:0] z);
+    logic [42:0] sum;
+    logic [42:0] carry;
+    sum   = x ^ y ^ z;
+    carry = ((x & y) | (x & z) | (y & z)) << 1;
+    return {carry, sum};
+  endfunction
+
+  logic [42:0] level1 [8];
+  logic [42:0] level2 [6];
+  logic [42:0] level3 [4];
+  logic [42:0] level4 [3];
+  logic [42:0] level5 [2];
+
+  assign {level1[1], level1[0]} = compress(row[0], row[1], row[2]);
+  assign {level1[3], level1[2]} = compress(row[3], row[4], row[5]);
+  assign {level1[5], level1[4]} = compress(row[6], row[7], row[8]);
+  assign level1[6]              = row[9];
+  assign level1[7]              = row[10];
+  assign {level2[1], level2[0]} = compress(level1[0], level1[1], level1[2]);
+  assign {level2[3], level2[2]} = compress(level1[3], level1[4], level1[5]);
+  assign level2[4]              = level1[6];
+  assign level2[5]              = level1[7];
+  assign {level3[1], level3[0]} = compress(level2[0], level2[1], level2[2]);
+  assign {level3[3], level3[2]} = compress(level2[3], level2[4], level2[5]);
+  assign {level4[1], level4[0]} = compress(level3[0], level3[1], level3[2]);
+  assign level4[2]              = level3[3];
+  assign {level5[1], level5[0]} = compress(level4[0], level4[1], level4[2]);
+
+  logic [42:0] part_sum;
+  logic [42:0] part_carry;
 
   always_ff @(posedge clk) begin
-    product <= term_low + term_high + {41'd0, neg_s[2], 1'b0};
+    part_sum   <= level5[0];
+    part_carry <= level5[1];
+  end
+
+  // multiply, second stage: add sum and carry
+  logic [42:0] product;
+
+  always_ff @(posedge clk) begin
+    product <= part_sum + part_carry;
   end
 
   // accumulate
@@ -142,15 +220,7 @@ module mac_lane #(
   logic [47:0] acc_bank [ACCS];
   logic [ACCS-1:0] acc_clk;
 
-  always_comb begin
-    case (pshift_s[3])
-      3'd1:    addend = {{5{product[42]}}, product} << 7;
-      3'd2:    addend = {{5{product[42]}}, product} << 8;
-      3'd3:    addend = {{5{product[42]}}, product} << 20;
-      3'd4:    addend = {{5{product[42]}}, product} << 22;
-      default: addend = {{5{product[42]}}, product};
-    endcase
-  end
+  assign addend = pshift_s[3] ? {product[40:0], 7'd0} : {{5{product[42]}}, product};
 
   always_comb begin
     acc_base = 48'd0;
@@ -206,11 +276,14 @@ module mac_lane #(
   // round, second stage: add the half and saturate
   logic [40:0] rounded;
   logic [24:0] saturated;
+  logic        overflow;
 
   assign rounded = 41'(($signed({half_shifted[40], half_shifted}) + 42'sd1) >>> 1);
 
+  assign overflow = rounded[40:24] != {17{rounded[24]}};
+
   always_comb begin
-    if (rounded[40:24] == {17{rounded[24]}}) begin
+    if (!overflow) begin
       saturated = rounded[24:0];
     end else if (rounded[40]) begin
       saturated = 25'h1000000;
@@ -227,20 +300,13 @@ module mac_lane #(
   assign rf_waddr = dest_s[5];
   assign rf_wdata = saturated;
   assign rf_target = tgt_s[5];
+  assign write_saturated = wb_done && check_s[5] && overflow;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      result_valid <= 1'b0;
-    end else begin
-      result_valid <= wb_done;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    result_target <= tgt_s[5];
-    result_index  <= tidx_s[5];
-    result_data   <= saturated;
-    result_wide   <= {{7{rounded[40]}}, rounded};
-  end
+  // The engine merges the lanes before it registers the result.
+  assign result_valid  = wb_done;
+  assign result_target = tgt_s[5];
+  assign result_index  = tidx_s[5];
+  assign result_data   = saturated;
+  assign result_wide   = rounded;
 
 endmodule

@@ -128,7 +128,6 @@ module rsqrt_unit (
   logic [17:0] base_reg;
   logic [11:0] slope_reg;
   logic [7:0]  frac_reg;
-  logic [19:0] slope_prod;
   logic [17:0] y0;
 
   always_ff @(posedge clk) begin
@@ -139,20 +138,14 @@ module rsqrt_unit (
       slope_reg  <= seed_slope;
       frac_reg   <= norm_value[17:10];
     end
-    if (busy && step == 4'd1) begin
-      slope_prod <= slope_reg * frac_reg;
-    end
-    if (busy && step == 4'd2) begin
-      y0 <= base_reg - 18'(slope_prod >> 8);
-    end
   end
 
-  // share one multiplier between the three Newton products
+  // share one multiplier between the seed slope and the three Newton products
   logic [18:0] mul_x;
   logic [18:0] mul_y;
-  logic [28:0] part_low;
-  logic [27:0] part_high;
-  // The low 16 product bits are below every truncation point.
+  logic [35:0] part_sum;
+  logic [35:0] part_carry;
+  // The low 8 product bits are below every truncation point.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [34:0] product;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -163,6 +156,10 @@ module rsqrt_unit (
 
   always_comb begin
     case (step)
+      4'd1: begin
+        mul_x = 19'(slope_reg);
+        mul_y = 19'(frac_reg);
+      end
       4'd5: begin
         mul_x = 19'(mant >> 6);
         mul_y = p1;
@@ -178,11 +175,76 @@ module rsqrt_unit (
     endcase
   end
 
-  assign product = 35'({part_high, 10'd0}) + 35'(part_low);
+  // radix-4 Booth rows of the unsigned operands, reduced to sum and carry
+  // Rows keep their sign bit inverted, and ROW_SIGNS restores the constant.
+  localparam logic [35:0] ROW_SIGNS = 36'haaab00000;
+
+  logic [35:0] row [12];
+  logic [20:0] y_digits;
+  logic [20:0] x_once;
+  logic [20:0] x_twice;
+
+  assign y_digits = {1'b0, mul_y, 1'b0};
+  assign x_once   = {2'd0, mul_x};
+  assign x_twice  = {1'b0, mul_x, 1'b0};
+
+  for (genvar j = 0; j < 10; j++) begin : g_row
+    logic [2:0]  digit;
+    logic        once;
+    logic        twice;
+    logic        minus;
+    logic [20:0] field;
+
+    assign digit = y_digits[2*j +: 3];
+    assign once  = digit[0] ^ digit[1];
+    assign twice = digit == 3'b100 || digit == 3'b011;
+    assign minus = digit[2] && !(digit[1] && digit[0]);
+    assign field = ((once ? x_once : 21'd0) | (twice ? x_twice : 21'd0)) ^ {21{minus}};
+
+    assign row[j]         = 36'({~field[20], field[19:0]}) << (2 * j);
+    assign row[10][2*j]   = minus;
+    assign row[10][2*j+1] = 1'b0;
+  end
+
+  assign row[10][35:20] = '0;
+  assign row[11]        = ROW_SIGNS;
+
+  function automatic logic [71:0] compress(logic [35:0] a, logic [35:0] b, logic [35:0] c);
+    logic [35:0] sum;
+    logic [35:0] carry;
+    sum   = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
+
+  logic [35:0] level1 [8];
+  logic [35:0] level2 [6];
+  logic [35:0] level3 [4];
+  logic [35:0] level4 [3];
+  logic [35:0] level5 [2];
+
+  assign {level1[1], level1[0]} = compress(row[0], row[1], row[2]);
+  assign {level1[3], level1[2]} = compress(row[3], row[4], row[5]);
+  assign {level1[5], level1[4]} = compress(row[6], row[7], row[8]);
+  assign {level1[7], level1[6]} = compress(row[9], row[10], row[11]);
+  assign {level2[1], level2[0]} = compress(level1[0], level1[1], level1[2]);
+  assign {level2[3], level2[2]} = compress(level1[3], level1[4], level1[5]);
+  assign level2[4]              = level1[6];
+  assign level2[5]              = level1[7];
+  assign {level3[1], level3[0]} = compress(level2[0], level2[1], level2[2]);
+  assign {level3[3], level3[2]} = compress(level2[3], level2[4], level2[5]);
+  assign {level4[1], level4[0]} = compress(level3[0], level3[1], level3[2]);
+  assign level4[2]              = level3[3];
+  assign {level5[1], level5[0]} = compress(level4[0], level4[1], level4[2]);
+
+  assign product = 35'(part_sum + part_carry);
 
   always_ff @(posedge clk) begin
-    part_low  <= mul_x * mul_y[9:0];
-    part_high <= mul_x * mul_y[18:10];
+    part_sum   <= level5[0];
+    part_carry <= level5[1];
+    if (busy && step == 4'd2) begin
+      y0 <= base_reg - 18'(product[19:8]);
+    end
     if (busy && step == 4'd4) begin
       p1 <= product[34:16];
     end

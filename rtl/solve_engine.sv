@@ -67,6 +67,7 @@ module solve_engine #(parameter int LANES = 4) (
   logic [4*LANES-1:0]  op_target;
   logic [4*LANES-1:0]  op_target_index;
   logic [18*LANES-1:0] op_b_const;
+  logic [LANES-1:0]    op_check;
 
   // lanes to register file and state
   logic [LANES-1:0]    rf_we;
@@ -79,7 +80,8 @@ module solve_engine #(parameter int LANES = 4) (
   logic [4*LANES-1:0]  lane_target;
   logic [4*LANES-1:0]  lane_index;
   logic [25*LANES-1:0] lane_data;
-  logic [48*LANES-1:0] lane_wide;
+  logic [41*LANES-1:0] lane_wide;
+  logic [LANES-1:0]    lane_saturated;
 
   // state bank and sequencer handshakes
   logic        sample_start;
@@ -97,31 +99,56 @@ module solve_engine #(parameter int LANES = 4) (
   logic        dy_saturated;
   logic        force_resend;
   logic        force_zero;
+  logic        force_block;
   logic [31:0] bank_host_data;
 
   // merged lane result, at most one lane carries a target in a cycle
+  logic        merged_valid;
+  logic [3:0]  merged_target;
+  logic [3:0]  merged_index;
+  logic [24:0] merged_data;
+  logic [40:0] merged_wide;
+
+  always_comb begin
+    merged_valid  = 1'b0;
+    merged_target = 4'd0;
+    merged_index  = 4'd0;
+    merged_data   = 25'd0;
+    merged_wide   = 41'd0;
+    for (int n = LANES - 1; n >= 0; n--) begin
+      if (lane_valid[n] && lane_target[4*n +: 4] != 4'd0) begin
+        merged_valid  = 1'b1;
+        merged_target = lane_target[4*n +: 4];
+        merged_index  = lane_index[4*n +: 4];
+        merged_data   = lane_data[25*n +: 25];
+        merged_wide   = lane_wide[41*n +: 41];
+      end
+    end
+  end
+
   logic        result_valid;
   logic [3:0]  result_target;
   logic [3:0]  result_index;
   logic [24:0] result_data;
+  logic [40:0] result_rounded;
   logic [47:0] result_wide;
 
-  always_comb begin
-    result_valid  = 1'b0;
-    result_target = 4'd0;
-    result_index  = 4'd0;
-    result_data   = 25'd0;
-    result_wide   = 48'd0;
-    for (int n = LANES - 1; n >= 0; n--) begin
-      if (lane_valid[n] && lane_target[4*n +: 4] != 4'd0) begin
-        result_valid  = 1'b1;
-        result_target = lane_target[4*n +: 4];
-        result_index  = lane_index[4*n +: 4];
-        result_data   = lane_data[25*n +: 25];
-        result_wide   = lane_wide[48*n +: 48];
-      end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= merged_valid;
     end
   end
+
+  always_ff @(posedge clk) begin
+    result_target  <= merged_target;
+    result_index   <= merged_index;
+    result_data    <= merged_data;
+    result_rounded <= merged_wide;
+  end
+
+  assign result_wide = {{7{result_rounded[40]}}, result_rounded};
 
   // pivot into the reciprocal square root
   logic        pivot_start;
@@ -150,6 +177,7 @@ module solve_engine #(parameter int LANES = 4) (
   ) u_seq (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .strobe_rise       (strobe_rise),
     .seen_latched      (seen_latched),
     .latch_hold        (latch_hold),
@@ -183,8 +211,10 @@ module solve_engine #(parameter int LANES = 4) (
     .result_valid      (result_valid),
     .result_target     (result_target),
     .result_data       (result_data),
+    .write_saturated   (|lane_saturated),
     .force_resend      (force_resend),
     .force_zero        (force_zero),
+    .force_block       (force_block),
     .op_valid          (op_valid),
     .op_a_addr         (op_a_addr),
     .op_b_addr         (op_b_addr),
@@ -199,6 +229,7 @@ module solve_engine #(parameter int LANES = 4) (
     .op_dest_rf        (op_dest_rf),
     .op_target         (op_target),
     .op_target_index   (op_target_index),
+    .op_check          (op_check),
     .op_b_const        (op_b_const)
   );
 
@@ -238,6 +269,7 @@ module solve_engine #(parameter int LANES = 4) (
       .op_dest_rf       (op_dest_rf[n]),
       .op_target        (op_target[4*n +: 4]),
       .op_target_index  (op_target_index[4*n +: 4]),
+      .op_check         (op_check[n]),
       .a_data           (read_a[25*n +: 25]),
       .b_data           (read_b[25*n +: 25]),
       .b_const          (op_b_const[18*n +: 18]),
@@ -249,7 +281,8 @@ module solve_engine #(parameter int LANES = 4) (
       .result_target    (lane_target[4*n +: 4]),
       .result_index     (lane_index[4*n +: 4]),
       .result_data      (lane_data[25*n +: 25]),
-      .result_wide      (lane_wide[48*n +: 48])
+      .result_wide      (lane_wide[41*n +: 41]),
+      .write_saturated  (lane_saturated[n])
     );
   end
 
@@ -267,6 +300,7 @@ module solve_engine #(parameter int LANES = 4) (
   state_bank u_bank (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .sp_valid      (sp_valid),
     .sp_ready      (sp_ready),
     .sp_pose       (sp_pose),
@@ -304,8 +338,9 @@ module solve_engine #(parameter int LANES = 4) (
   force_out u_force (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .sample_start (sample_start),
-    .result_valid (result_valid && result_target == TARGET_FORCE),
+    .result_valid (result_valid && result_target == TARGET_FORCE && !force_block),
     .result_axis  (result_index[2:0]),
     .result_data  (result_data),
     .resend       (force_resend),

@@ -6,6 +6,7 @@ module solve_seq #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   // sample control
   input  logic                strobe_rise,
   input  logic [7:0]          seen_latched,
@@ -43,9 +44,11 @@ module solve_seq #(
   input  logic                result_valid,
   input  logic [3:0]          result_target,
   input  logic [24:0]         result_data,
+  input  logic                write_saturated,
   // force output
   output logic                force_resend,
   output logic                force_zero,
+  output logic                force_block,
   // lane operations
   output logic [LANES-1:0]    op_valid,
   output logic [6*LANES-1:0]  op_a_addr,
@@ -61,6 +64,7 @@ module solve_seq #(
   output logic [LANES-1:0]    op_dest_rf,
   output logic [4*LANES-1:0]  op_target,
   output logic [4*LANES-1:0]  op_target_index,
+  output logic [LANES-1:0]    op_check,
   output logic [18*LANES-1:0] op_b_const
 );
 
@@ -92,6 +96,7 @@ module solve_seq #(
   localparam logic [3:0] T_STATE = 4'd4;
   localparam logic [3:0] T_CX    = 4'd5;
   localparam logic [3:0] T_FORCE = 4'd6;
+  localparam logic [3:0] T_UNDO  = 4'd7;
 
   localparam logic [2:0] LOAD_WEIGHT = 3'd0;
   localparam logic [2:0] LOAD_DY     = 3'd1;
@@ -127,7 +132,8 @@ module solve_seq #(
     logic [3:0] target;
     logic [3:0] target_index;
     logic       from_buffer;
-    logic [3:0] buffer_word;
+    logic [2:0] buffer_column;
+    logic       check;
   } lane_op_t;
 
   // Entries of [N b] are numbered in the order of the normal equations,
@@ -263,6 +269,8 @@ module solve_seq #(
   localparam int STEP_START = BACK_START + 7;
   localparam int LAST_STEP  = STEP_START + 70;
   localparam int BETWEEN    = LAST_STEP + 7;
+  localparam int UNDO_START = BETWEEN + 3;
+  localparam int UNDO_END   = BETWEEN + 16;
 
   // entry coordinates and word addresses
   function automatic logic [161:0] entry_table();
@@ -310,11 +318,14 @@ module solve_seq #(
   logic        start;
   logic        dy_failed;
   logic        pivot_failed;
+  logic        solve_saturated;
+  logic        undoing;
   logic [24:0] pivot_min;
   logic [3:0]  drop_limit;
   logic [3:0]  drop_count;
   logic        decide;
   logic        drop_now;
+  logic        drop_late;
   logic        limit_hit;
   logic [3:0]  drop_count_next;
   logic        solve_live;
@@ -323,6 +334,7 @@ module solve_seq #(
   assign start      = strobe_rise && cfg_enable && phase == IDLE;
   assign decide     = phase == SOLVE && !first_sample && cycle == 10'(BACK_START);
   assign drop_now   = decide && (dy_failed || pivot_failed);
+  assign drop_late  = solve_live && cycle == 10'(BETWEEN) && solve_saturated;
   assign limit_hit  = drop_count_next >= ((drop_limit == 4'd0) ? 4'd1 : drop_limit);
   assign drop_count_next = (drop_count == 4'hf) ? 4'hf : drop_count + 4'd1;
   assign solve_live = phase == SOLVE && !first_sample;
@@ -339,6 +351,9 @@ module solve_seq #(
       seen_last         <= 8'd0;
       dy_failed         <= 1'b0;
       pivot_failed      <= 1'b0;
+      solve_saturated   <= 1'b0;
+      undoing           <= 1'b0;
+      force_block       <= 1'b0;
       pivot_min         <= 25'd0;
       drop_limit        <= 4'd0;
       drop_count        <= 4'd0;
@@ -375,6 +390,9 @@ module solve_seq #(
       if (dy_saturated) begin
         dy_failed <= 1'b1;
       end
+      if (write_saturated && solve_live) begin
+        solve_saturated <= 1'b1;
+      end
       if (result_valid && result_target == T_RSQRT
           && ($signed(result_data) <= $signed(pivot_min) || $signed(result_data) <= 25'sd0)) begin
         pivot_failed <= 1'b1;
@@ -391,9 +409,11 @@ module solve_seq #(
             first_sample <= first_pending;
             pivot_min    <= cfg_pivot_min;
             drop_limit   <= cfg_drop_limit;
-            dy_failed    <= 1'b0;
-            pivot_failed <= 1'b0;
-            cycle        <= 10'd0;
+            dy_failed       <= 1'b0;
+            pivot_failed    <= 1'b0;
+            solve_saturated <= 1'b0;
+            force_block     <= 1'b0;
+            cycle           <= 10'd0;
             if (first_pending) begin
               phase          <= PRE_HANDOVER;
               handover_start <= 1'b1;
@@ -430,9 +450,11 @@ module solve_seq #(
             busy          <= 1'b0;
             phase         <= IDLE;
           end
-          if (drop_now) begin
-            event_drop_dy    <= dy_failed;
-            event_drop_pivot <= !dy_failed;
+          // A saturated solve is found only after the pose has taken x, so the
+          // command in flight is blocked and the pose increments are taken back.
+          if (drop_now || drop_late) begin
+            event_drop_dy    <= !drop_now || dy_failed;
+            event_drop_pivot <= drop_now && !dy_failed;
             drop_count <= drop_count_next;
             if (limit_hit) begin
               force_zero  <= 1'b1;
@@ -440,10 +462,21 @@ module solve_seq #(
             end else begin
               force_resend <= 1'b1;
             end
+          end
+          if (drop_now) begin
             phase          <= HANDOVER;
             handover_start <= 1'b1;
           end
-          if (solve_live && cycle == 10'(BETWEEN)) begin
+          if (drop_late) begin
+            force_block <= 1'b1;
+            undoing     <= 1'b1;
+          end
+          if (undoing && cycle == 10'(UNDO_END)) begin
+            undoing        <= 1'b0;
+            phase          <= HANDOVER;
+            handover_start <= 1'b1;
+          end
+          if (solve_live && cycle == 10'(BETWEEN) && !solve_saturated) begin
             phase <= BETWEEN_WORK;
             cycle <= 10'd0;
           end
@@ -797,13 +830,34 @@ module solve_seq #(
     end
   end
 
-  // H buffer, two rows
+  // H buffer, two rows, one gated clock per word
   logic [17:0] h_buffer [12];
 
-  always_ff @(posedge clk) begin
-    if (delayed_we[3]) begin
-      h_buffer[6 * delayed_word[3][3] + 32'(delayed_word[3][2:0])] <= coef_rdata;
+  for (genvar k = 0; k < 12; k++) begin : g_h_word
+    logic        h_clk;
+    logic [17:0] stored;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (delayed_we[3] && delayed_word[3] == {1'(k / 6), 3'(k % 6)}),
+      .test_enable (scan_en),
+      .gated_clk   (h_clk)
+    );
+
+    always_ff @(posedge h_clk) begin
+      stored <= coef_rdata;
     end
+
+    assign h_buffer[k] = stored;
+  end
+
+  // row of the measurement that every lane sums in this cycle
+  // The lanes sum measurement op_window - 1, whose row parity is the
+  // inverse of the window's.
+  logic [17:0] h_current [6];
+
+  for (genvar k = 0; k < 6; k++) begin : g_h_current
+    assign h_current[k] = op_window[0] ? h_buffer[k] : h_buffer[6 + k];
   end
 
   // operations issued without a coefficient
@@ -877,8 +931,9 @@ module solve_seq #(
         op.dest         = 6'(ne_entry);
         op.dest_rf      = 1'b1;
         op.target       = (ne_entry == 5'd0) ? T_RSQRT : T_NONE;
+        op.check        = ne_row == 3'd6;
         op.from_buffer  = 1'b1;
-        op.buffer_word  = {measure[0], ne_col};
+        op.buffer_column = ne_col;
       end
 
       // load the factorization sums as N 2^22 and b 2^20
@@ -904,6 +959,7 @@ module solve_seq #(
         op.round_shift   = (scale_row == 3'd6) ? R_20 : R_18;
         op.dest          = slot_of(scale_row, column);
         op.dest_rf       = 1'b1;
+        op.check         = scale_row == 3'd6;
       end
 
       // subtract the column from the entries to its right
@@ -920,6 +976,7 @@ module solve_seq #(
         op.dest          = 6'(chol_entry);
         op.dest_rf       = 1'b1;
         op.target        = (chol_row == chol_col) ? T_RSQRT : T_NONE;
+        op.check         = chol_row == 3'd6;
       end
 
       // load z 2^20 for back substitution and C x 2^8 for the force
@@ -955,6 +1012,7 @@ module solve_seq #(
         op.dest_rf       = 1'b1;
         op.target        = T_POSE;
         op.target_index  = 4'd5;
+        op.check         = 1'b1;
       end
 
       // back substitution: fold x_k into the pending sums, then scale
@@ -964,6 +1022,7 @@ module solve_seq #(
         op.b_select      = step_count[0] ? B_LOW : B_HIGH;
         op.product_shift = step_count[0] ? P_0 : P_7;
         op.negate        = 1'b1;
+        op.check         = 1'b1;
         if (step_count <= 6'd1) begin
           op.a_addr      = slot_of(back_step, back_step - 3'd1);
           op.acc         = 4'(back_step - 3'd1);
@@ -990,6 +1049,22 @@ module solve_seq #(
         op.dest_rf       = 1'b1;
         op.target        = T_POSE;
         op.target_index  = 4'(back_step - 3'd1);
+        op.check         = 1'b1;
+      end
+
+      // take the increments back out of the pose after a late drop
+      if (n == 0 && undoing && cycle >= 10'(UNDO_START) && cycle < 10'(UNDO_START + 6)) begin
+        op.valid         = 1'b1;
+        op.a_addr        = 6'(DPOSE_BASE) + 6'(cycle - 10'(UNDO_START));
+        op.b_select      = B_ONE;
+        op.product_shift = P_8;
+        op.negate        = 1'b1;
+        op.clear         = 1'b1;
+        op.acc           = TEMP_ACC;
+        op.writeback     = 1'b1;
+        op.round_shift   = R_8;
+        op.target        = T_UNDO;
+        op.target_index  = 4'(cycle - 10'(UNDO_START));
       end
 
       // operation whose coefficient arrives now
@@ -1013,7 +1088,8 @@ module solve_seq #(
     assign op_dest_rf[n]               = op.dest_rf;
     assign op_target[4*n +: 4]         = op.target;
     assign op_target_index[4*n +: 4]   = op.target_index;
-    assign op_b_const[18*n +: 18]      = op.from_buffer ? h_buffer[6 * op.buffer_word[3] + 32'(op.buffer_word[2:0])]
+    assign op_check[n]                 = op.check;
+    assign op_b_const[18*n +: 18]      = op.from_buffer ? h_current[op.buffer_column]
                                                          : coef_rdata;
   end
 

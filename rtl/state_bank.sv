@@ -3,6 +3,7 @@
 module state_bank (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         sp_valid,
   output logic         sp_ready,
   input  logic [191:0] sp_pose,
@@ -47,6 +48,7 @@ module state_bank (
   localparam logic [3:0] TARGET_REF   = 4'd3;
   localparam logic [3:0] TARGET_STATE = 4'd4;
   localparam logic [3:0] TARGET_CX    = 4'd5;
+  localparam logic [3:0] TARGET_UNDO  = 4'd7;
 
   logic [47:0]  pose [6];
   logic [47:0]  refs [16];
@@ -64,19 +66,44 @@ module state_bank (
   end
 
   // setpoint port
+  logic hold_clk;
+  logic sample_clk;
+
+  clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (sp_valid && sp_ready),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (sample_start),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sp_ready  <= 1'b0;
-      sp_hold   <= 192'd0;
-      sp_sample <= 192'd0;
+      sp_ready <= 1'b0;
     end else begin
       sp_ready <= 1'b1;
-      if (sp_valid && sp_ready) begin
-        sp_hold <= sp_pose;
-      end
-      if (sample_start) begin
-        sp_sample <= sp_hold;
-      end
+    end
+  end
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sp_hold <= 192'd0;
+    end else begin
+      sp_hold <= sp_pose;
+    end
+  end
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sp_sample <= 192'd0;
+    end else begin
+      sp_sample <= sp_hold;
     end
   end
 
@@ -86,12 +113,15 @@ module state_bank (
   logic        update_hit;
   logic [4:0]  host_pose;
 
-  assign update_hit = result_valid && (result_target == TARGET_POSE || result_target == TARGET_REF);
+  logic        pose_hit;
+
+  assign pose_hit   = result_target == TARGET_POSE || result_target == TARGET_UNDO;
+  assign update_hit = result_valid && (pose_hit || result_target == TARGET_REF);
   assign host_pose  = 5'd16 + 5'(host_addr[3:1]);
 
   always_comb begin
     if (update_hit) begin
-      bank_index = (result_target == TARGET_POSE) ? 5'd16 + 5'(result_index) : 5'(result_index);
+      bank_index = pose_hit ? 5'd16 + 5'(result_index) : 5'(result_index);
     end else if (load_req && load_kind == LOAD_ERROR) begin
       bank_index = 5'd16 + 5'(load_index);
     end else if (load_req) begin
@@ -110,32 +140,40 @@ module state_bank (
   end
 
   // load pipeline, stage 0: select operands
+  // Host reads share the setpoint and state selects, because they come only
+  // while the engine is idle.
+  logic [3:0]  select_index;
+  logic [31:0] sp_word;
+  logic [24:0] state_word;
+  logic [16:0] head_weight;
+  logic [47:0] load_value;
+
+  assign select_index = load_req ? load_index : host_addr[3:0];
+  assign sp_word      = sp_sample[32*select_index +: 32];
+  assign state_word   = state[select_index];
+  assign head_weight  = weight[17*load_index[3:1] +: 17];
+
+  always_comb begin
+    case (load_kind)
+      LOAD_WEIGHT: load_value = ref_valid[load_index] ? 48'(head_weight) : 48'd0;
+      LOAD_DY:     load_value = {count_latched[40*load_index +: 40], 8'd0};
+      LOAD_ERROR:  load_value = {{16{sp_word[31]}}, sp_word};
+      LOAD_CX:     load_value = {{23{cx[load_index[2:0]][24]}}, cx[load_index[2:0]]};
+      LOAD_STATE:  load_value = {{23{state_word[24]}}, state_word};
+      default:     load_value = 48'd0;
+    endcase
+  end
+
   logic        s0_valid;
   logic        s0_dy;
   logic        s0_active;
   logic        s0_load_ref;
   logic [3:0]  s0_index;
   logic [5:0]  s0_addr;
-  logic [48:0] s0_plus;
-  logic [48:0] s0_minus;
-  logic [48:0] s0_base;
-  logic [48:0] s0_sum;
-  logic [47:0] s0_measure;
-  logic [16:0] head_weight;
-  logic [47:0] load_value;
-
-  assign head_weight = weight[17*load_index[3:1] +: 17];
-
-  always_comb begin
-    case (load_kind)
-      LOAD_WEIGHT: load_value = ref_valid[load_index] ? 48'(head_weight) : 48'd0;
-      LOAD_DY:     load_value = {count_latched[40*load_index +: 40], 8'd0};
-      LOAD_ERROR:  load_value = {{16{sp_sample[32*load_index + 31]}}, sp_sample[32*load_index +: 32]};
-      LOAD_CX:     load_value = {{23{cx[load_index[2:0]][24]}}, cx[load_index[2:0]]};
-      LOAD_STATE:  load_value = {{23{state[load_index][24]}}, state[load_index]};
-      default:     load_value = 48'd0;
-    endcase
-  end
+  logic [47:0] s0_plus;
+  logic [15:0] s0_minus;
+  logic [47:0] s0_base;
+  logic        s0_carry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -145,33 +183,46 @@ module state_bank (
     end
   end
 
+  // The measurement has four zero fraction bits, so rnd_4(m - ref) is
+  // m / 16 - ref / 16 with a borrow when the low bits of ref exceed 8.
   always_ff @(posedge clk) begin
     s0_dy       <= load_kind == LOAD_DY;
     s0_active   <= ref_valid[load_index] && head_weight != 17'd0;
     s0_load_ref <= load_kind == LOAD_DY && (first_sample || !ref_valid[load_index]);
     s0_index    <= load_index;
     s0_addr     <= load_addr;
-    s0_plus     <= {load_value[47], load_value};
+    s0_plus     <= load_value;
     if (load_kind == LOAD_DY) begin
-      s0_minus <= {{29{corr[16*load_index + 15]}}, corr[16*load_index +: 16], 4'd0};
-      s0_base  <= {1'b0, bank_word - 48'd8};
+      s0_minus <= corr[16*load_index +: 16];
+      s0_base  <= {4'd0, bank_word[47:4]};
+      s0_carry <= bank_word[3:0] <= 4'd8;
     end else if (load_kind == LOAD_ERROR) begin
-      s0_minus <= 49'd0;
-      s0_base  <= {bank_word[47], bank_word};
+      s0_minus <= 16'd0;
+      s0_base  <= bank_word;
+      s0_carry <= 1'b1;
     end else begin
-      s0_minus <= 49'd0;
-      s0_base  <= 49'd0;
+      s0_minus <= 16'd0;
+      s0_base  <= '1;
+      s0_carry <= 1'b0;
     end
   end
 
   // stage 1: measurement and difference
+  logic [47:0] s0_measure;
+  logic [48:0] s0_operand;
+  logic [48:0] s0_subtrahend;
+  logic [48:0] s0_sum;
+
+  assign s0_measure    = s0_plus - {{28{s0_minus[15]}}, s0_minus, 4'd0};
+  assign s0_operand    = s0_dy ? {5'd0, s0_measure[47:4]} : {s0_plus[47], s0_plus};
+  assign s0_subtrahend = s0_dy ? {1'b0, s0_base} : {s0_base[47], s0_base};
+  assign s0_sum        = s0_operand + ~s0_subtrahend + 49'(s0_carry);
+
   logic        s1_valid;
   logic        s1_dy;
   logic        s1_active;
   logic [5:0]  s1_addr;
-
-  assign s0_measure = 48'(s0_plus - s0_minus);
-  assign s0_sum     = s0_plus - s0_minus - s0_base;
+  logic [48:0] s1_sum;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -181,8 +232,6 @@ module state_bank (
     end
   end
 
-  logic [48:0] s1_sum;
-
   always_ff @(posedge clk) begin
     s1_dy     <= s0_dy;
     s1_active <= s0_active;
@@ -191,12 +240,12 @@ module state_bank (
   end
 
   // stage 2: round, saturate and write
-  // The measurement difference wraps at 2^48, the error is exact in 49 bits.
+  // The increment wraps at 2^44 after the shift, the error is exact in 49 bits.
   logic [48:0] s1_scaled;
   logic        s1_overflow;
   logic [24:0] s1_clamped;
 
-  assign s1_scaled   = s1_dy ? {{5{s1_sum[47]}}, s1_sum[47:4]} : s1_sum;
+  assign s1_scaled   = s1_dy ? {{5{s1_sum[43]}}, s1_sum[43:0]} : s1_sum;
   assign s1_overflow = s1_scaled[48:24] != {25{s1_scaled[24]}};
 
   always_comb begin
@@ -219,35 +268,86 @@ module state_bank (
 
   assign bank_sum = bank_word + ((result_target == TARGET_POSE) ? {{23{result_data[24]}}, result_data} : result_wide);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int k = 0; k < 6; k++) begin
-        pose[k] <= 48'd0;
-      end
-    end else begin
-      for (int k = 0; k < 6; k++) begin
-        if (update_hit && result_target == TARGET_POSE && result_index == 4'(k)) begin
-          pose[k] <= bank_sum;
-        end else if (host_wr && host_addr[6:4] == 3'd1 && host_addr[3:1] == 3'(k)) begin
-          if (host_addr[0]) begin
-            pose[k][47:32] <= host_wdata[15:0];
-          end else begin
-            pose[k][31:0] <= host_wdata;
-          end
-        end
+  logic        pose_update;
+  logic        host_pose_wr;
+  logic [31:0] pose_low_next;
+  logic [15:0] pose_high_next;
+
+  // Host writes come only while the engine is idle, so the data select
+  // needs no per-word priority.
+  assign pose_update    = update_hit && pose_hit;
+  assign host_pose_wr   = host_wr && host_addr[6:4] == 3'd1;
+  assign pose_low_next  = pose_update ? bank_sum[31:0] : host_wdata;
+  assign pose_high_next = pose_update ? bank_sum[47:32] : host_wdata[15:0];
+
+  // gate each half of a pose word on its own write
+  for (genvar k = 0; k < 6; k++) begin : g_pose
+    logic        low_clk;
+    logic        high_clk;
+    logic        update_this;
+    logic [31:0] low_word;
+    logic [15:0] high_word;
+
+    assign update_this = pose_update && result_index == 4'(k);
+
+    clock_gate u_low_gate (
+      .clk         (clk),
+      .enable      (update_this || (host_pose_wr && host_addr[3:0] == 4'(2 * k))),
+      .test_enable (scan_en),
+      .gated_clk   (low_clk)
+    );
+
+    clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (update_this || (host_pose_wr && host_addr[3:0] == 4'(2 * k + 1))),
+      .test_enable (scan_en),
+      .gated_clk   (high_clk)
+    );
+
+    always_ff @(posedge low_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        low_word <= 32'd0;
+      end else begin
+        low_word <= pose_low_next;
       end
     end
+
+    always_ff @(posedge high_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        high_word <= 16'd0;
+      end else begin
+        high_word <= pose_high_next;
+      end
+    end
+
+    assign pose[k] = {high_word, low_word};
   end
 
   // references: loaded at the measurement, moved after an accepted sample
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 16; k++) begin
-      if (s0_valid && s0_load_ref && s0_index == 4'(k)) begin
-        refs[k] <= s0_measure;
-      end else if (update_hit && result_target == TARGET_REF && result_index == 4'(k) && ref_valid[k]) begin
-        refs[k] <= bank_sum;
-      end
+  logic        ref_load;
+  logic        ref_update;
+  logic [47:0] ref_next;
+
+  assign ref_load   = s0_valid && s0_load_ref;
+  assign ref_update = update_hit && result_target == TARGET_REF;
+  assign ref_next   = ref_load ? s0_measure : bank_sum;
+
+  for (genvar k = 0; k < 16; k++) begin : g_ref
+    logic        ref_clk;
+    logic [47:0] ref_word;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((ref_load && s0_index == 4'(k)) || (ref_update && result_index == 4'(k) && ref_valid[k])),
+      .test_enable (scan_en),
+      .gated_clk   (ref_clk)
+    );
+
+    always_ff @(posedge ref_clk) begin
+      ref_word <= ref_next;
     end
+
+    assign refs[k] = ref_word;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -260,53 +360,59 @@ module state_bank (
     end
   end
 
-  // controller state and its product
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int k = 0; k < 12; k++) begin
-        state[k] <= 25'd0;
-      end
-    end else begin
-      for (int k = 0; k < 12; k++) begin
-        if (clear_state) begin
-          state[k] <= 25'd0;
-        end else if (result_valid && result_target == TARGET_STATE && result_index == 4'(k)) begin
-          state[k] <= result_data;
-        end
+  // controller state and its product, cleared together
+  logic [24:0] result_or_zero;
+
+  assign result_or_zero = clear_state ? 25'd0 : result_data;
+
+  for (genvar k = 0; k < 12; k++) begin : g_state
+    logic        state_clk;
+    logic [24:0] stored;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (clear_state || (result_valid && result_target == TARGET_STATE && result_index == 4'(k))),
+      .test_enable (scan_en),
+      .gated_clk   (state_clk)
+    );
+
+    always_ff @(posedge state_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stored <= 25'd0;
+      end else begin
+        stored <= result_or_zero;
       end
     end
+
+    assign state[k] = stored;
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 6; k++) begin
-      if (clear_state) begin
-        cx[k] <= 25'd0;
-      end else if (result_valid && result_target == TARGET_CX && result_index == 4'(k)) begin
-        cx[k] <= result_data;
-      end
+  for (genvar k = 0; k < 6; k++) begin : g_cx
+    logic        cx_clk;
+    logic [24:0] cx_word;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (clear_state || (result_valid && result_target == TARGET_CX && result_index == 4'(k))),
+      .test_enable (scan_en),
+      .gated_clk   (cx_clk)
+    );
+
+    always_ff @(posedge cx_clk) begin
+      cx_word <= result_or_zero;
     end
+
+    assign cx[k] = cx_word;
   end
 
   // host view
-  logic [2:0] host_item;
-
-  assign host_item = host_addr[3:1];
-
   always_comb begin
-    host_data = 32'd0;
-    for (int k = 0; k < 6; k++) begin
-      if (host_addr[6:4] == 3'd1 && host_item == 3'(k)) begin
-        host_data = host_addr[0] ? {{16{pose[k][47]}}, pose[k][47:32]} : pose[k][31:0];
-      end
-      if (host_addr[6:4] == 3'd2 && host_addr[3:0] == 4'(k)) begin
-        host_data = sp_sample[32*k +: 32];
-      end
-    end
-    for (int k = 0; k < 12; k++) begin
-      if (host_addr[6:4] == 3'd4 && host_addr[3:0] == 4'(k)) begin
-        host_data = {{7{state[k][24]}}, state[k]};
-      end
-    end
+    case (host_addr[6:4])
+      3'd1:    host_data = host_addr[0] ? {{16{bank_word[47]}}, bank_word[47:32]} : bank_word[31:0];
+      3'd2:    host_data = sp_word;
+      3'd4:    host_data = {{7{state_word[24]}}, state_word};
+      default: host_data = 32'd0;
+    endcase
   end
 
 endmodule
