@@ -1,0 +1,93 @@
+# Dalby-SPC build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -euo pipefail -c
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := $(CURDIR)/build
+FLOW_BUILD := $(BUILD)/flow
+PLATFORM_BUILD := $(BUILD)/platform/ihp-sg13g2
+RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/dalby_spc/base
+
+# Yosys's abc hangs with a long TMPDIR or a dumb terminal
+export TMPDIR := /tmp
+export TERM := xterm
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_BUILD) NUM_CORES=8
+
+# Every CI step; other parts of the project add theirs
+CI_TARGETS += ci-flow
+
+.DEFAULT_GOAL := ci-flow
+
+.PHONY: ci ci-flow platform inputs synth units floorplan place place-global \
+	place-report cts route final check-flow check-floorplan check-tests clean-flow
+
+ci: $(CI_TARGETS)
+
+# Technology set-up and input snapshot
+platform:
+	tclsh flow/platform.tcl $(PLATFORM_BUILD)
+
+inputs:
+	bash flow/inputs.sh $(FLOW_BUILD)/inputs
+
+# Stages
+# Each stage restarts from the database of the one before and is redone by
+# ORFS's own rules when one of its inputs changed.
+synth: platform inputs
+	$(ORFS) synth
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+
+# Global placement only, for CI
+place-global: floorplan
+	$(ORFS) 3_3_place_gp
+
+cts route final:
+	@echo "$@: this stage is not set up yet"
+	@exit 1
+
+# Cell count per unit before flattening
+units: platform inputs
+	mkdir -p $(FLOW_BUILD)/units
+	FLOW_BUILD=$(FLOW_BUILD) PLATFORM_DIR=$(PLATFORM_BUILD) \
+		yosys -c flow/units.tcl | tee $(FLOW_BUILD)/units/units.log | grep -E '^(units|  )' || true
+	test -s $(FLOW_BUILD)/units/units.txt
+
+# Run a command in the flow's environment
+RUN := $(ORFS) project-command PROJECT_COMMAND=
+
+# Placed timing, congestion and picture
+place-report: place
+	$(RUN)"openroad -exit -no_init -no_splash -threads 8 flow/place_report.tcl" 2>&1 | tee $(FLOW_BUILD)/place_report.log
+
+# Checks on the placed design
+check-flow: place-global
+	$(RUN)"CHECK_LOG_DIR=$(FLOW_BUILD)/checks bash scripts/check_flow.sh $(RESULTS)/3_3_place_gp.odb constraints/flow.sdc constraints/func.sdc constraints/shift.sdc"
+
+check-floorplan: place-global
+	$(RUN)"openroad -exit -no_init -no_splash -threads 8 scripts/check_floorplan.tcl" CHECK_DESIGN=$(RESULTS)/3_3_place_gp.odb
+
+# Each check must fail on its bad case
+check-tests: platform
+	$(RUN)"CHECK_LOG_DIR=$(FLOW_BUILD)/check_tests bash scripts/check_tests.sh"
+
+# CI flow from a clean build folder
+ci-flow:
+	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects
+	start=$$(date +%s); \
+	if $(MAKE) --no-print-directory -k check-flow check-floorplan check-tests; then \
+		echo "ci-flow: passed in $$(( $$(date +%s) - start )) s"; \
+	else \
+		echo "ci-flow: FAILED after $$(( $$(date +%s) - start )) s"; \
+		exit 1; \
+	fi
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects

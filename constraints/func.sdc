@@ -1,0 +1,4 @@
+# Dalby-SPC func mode
+
+set sdc_mode func
+source constraints/dalby_spc.sdc

@@ -1,0 +1,70 @@
+# Dalby-SPC flow settings
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/..)
+FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
+FLOW_INPUTS ?= $(FLOW_BUILD)/inputs
+
+export DESIGN_NAME = dalby_spc
+export PLATFORM = ihp-sg13g2
+export PLATFORM_DIR = $(PROJECT_DIR)/build/platform/ihp-sg13g2
+export WORK_HOME ?= $(FLOW_BUILD)
+export NUM_CORES = 8
+
+# Synthesis
+export VERILOG_FILES = $(sort $(wildcard $(FLOW_INPUTS)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(FLOW_INPUTS)/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 8620
+export ABC_AREA = 1
+export SYNTH_HIERARCHICAL = 0
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Blackbox every Liberty cell in the slang front end, the SRAM and the
+# clock-gate cell among them, which the RTL instantiates by name
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# Floorplan
+# The PRE_FLOORPLAN hook sizes the core from these two after scan replacement.
+# CORE_ASPECT_RATIO is height over width, so 1.4:1 landscape.
+export CORE_UTILIZATION = 56
+export CORE_ASPECT_RATIO = 0.7143
+export CORE_MARGIN = 10
+# This ORFS lists REMOVE_ABC_BUFFERS as deprecated, but it still strips
+# ABC's buffers at the floorplan. Its replacement, timing repair in the
+# floorplan stage, would size a netlist whose timing has no placement yet.
+export REMOVE_ABC_BUFFERS = 1
+export PRE_FLOORPLAN_TCL = $(FLOW_INPUTS)/flow/pre_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_INPUTS)/flow/floorplan.tcl
+export TAPCELL_TCL = $(FLOW_INPUTS)/flow/tapcell.tcl
+export PDN_TCL = $(FLOW_INPUTS)/flow/pdn.tcl
+export MIN_ROUTING_LAYER = Metal1
+export MAX_ROUTING_LAYER = Metal5
+
+# Placement
+# Scan flip-flops on this kit need timing-driven placement off
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(FLOW_INPUTS)/flow/post_global_place.tcl
+
+# Setup margin by stage, from the technology set-up
+ifneq ($(filter do-3_% 3_%,$(MAKECMDGOALS)),)
+export SETUP_SLACK_MARGIN = $(PLACE_SETUP_MARGIN)
+endif
+ifneq ($(filter do-4_% 4_%,$(MAKECMDGOALS)),)
+export SETUP_SLACK_MARGIN = $(CTS_SETUP_MARGIN)
+endif
+ifneq ($(filter do-5_1% 5_1%,$(MAKECMDGOALS)),)
+export SETUP_SLACK_MARGIN = $(GRT_SETUP_MARGIN)
+endif
+
+# Rebuild a stage when one of its own hooks changes
+RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
+$(RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL)
+$(RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
+
+# Run one of the project's scripts in the flow's environment
+.PHONY: project-command
+project-command:
+	$(PROJECT_COMMAND)

@@ -1,0 +1,196 @@
+#!/usr/bin/env tclsh
+# Technology set-up for IHP SG13G2
+
+# The run-time platform links the installed views and writes only the files
+# that this block tightens.
+if {[llength $argv] != 1} {
+    puts stderr "usage: tclsh flow/platform.tcl OUTPUT_DIR"
+    exit 2
+}
+set output [file normalize [lindex $argv 0]]
+
+foreach variable {FLOW_HOME PDK_ROOT} {
+    if {![info exists ::env($variable)]} {
+        puts stderr "platform: $variable is not set"
+        exit 1
+    }
+}
+set stock [file join $::env(FLOW_HOME) platforms ihp-sg13g2]
+set kit [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref]
+set sram RM_IHPSG13_1P_512x32_c2_bm_bist
+
+# Write a file only when its text changes, so that make sees content changes
+proc write_if_changed {path text} {
+    if {[file exists $path]} {
+        set channel [open $path r]
+        set old [read $channel]
+        close $channel
+        if {$old eq $text} {
+            return
+        }
+    }
+    set channel [open $path w]
+    puts -nonewline $channel $text
+    close $channel
+    puts "platform: wrote $path"
+}
+
+proc link_to {target name} {
+    if {![file exists $target]} {
+        puts stderr "platform: missing $target"
+        exit 1
+    }
+    if {![catch {file type $name}]} {
+        if {[file type $name] eq "link" && [file readlink $name] eq $target} {
+            return
+        }
+        file delete -force $name
+    }
+    file link -symbolic $name $target
+}
+
+# Link the stock platform, except the files written below
+set written {config.mk setRC.tcl make_tracks.tcl fastroute.tcl}
+file mkdir $output
+foreach entry [glob -directory $stock -tails *] {
+    if {$entry in $written || $entry in {lef lib gds}} {
+        continue
+    }
+    link_to [file join $stock $entry] [file join $output $entry]
+}
+
+# Link the view folders file by file, so the kit's SRAM can join them
+foreach folder {lef lib gds} {
+    file mkdir [file join $output $folder]
+    foreach path [glob -directory [file join $stock $folder] *] {
+        link_to $path [file join $output $folder [file tail $path]]
+    }
+}
+
+# Take the 512x32 SRAM from the kit, which the stock platform lacks
+set sram_views [list \
+    lef/$sram.lef lef/$sram.lef \
+    gds/$sram.gds gds/$sram.gds \
+    lib/${sram}_slow_1p08V_125C.lib lib/${sram}_slow_1p08V_125C.lib \
+    lib/${sram}_typ_1p20V_25C.lib lib/${sram}_typ_1p20V_25C.lib \
+    lib/${sram}_fast_1p32V_m55C.lib lib/${sram}_fast_1p32V_m55C.lib]
+foreach {source name} $sram_views {
+    link_to [file join $kit sg13g2_sram $source] [file join $output $name]
+}
+
+# Cell exclusion list, added to the stock one
+# Each entry keeps synthesis and the resizer off cells that the block must not
+# gain by mapping or repair.
+set dont_use {
+    sg13g2_ebufn_* {tri-state drivers: the block has no shared bus, and a
+        driver left enabled by scan would fight another}
+    sg13g2_einvn_* {tri-state inverters, for the same reason}
+    sg13g2_dlh* {latches: the block is edge-triggered throughout, and a latch
+        would escape the flip-flop scan chains}
+    sg13g2_dll* {latches, for the same reason; the chains never mix clock
+        domains, so no lockup latch is needed}
+    sg13g2_sdfbbp_1 {scan flip-flop with set and reset: the RTL never asks for
+        a set, and a mapped set would hide a reset mistake}
+    sg13g2_buf_16 {input capacitance beyond what a fanout of 8 needs; the
+        resizer uses it to mend long nets that should be split instead}
+    sg13g2_inv_16 {as sg13g2_buf_16}
+}
+
+# Layer RC before routing
+# These are the kit's values, read from the installed platform, because this
+# block has not been extracted yet. Fitted values go in the table below, one
+# line per layer as {resistance capacitance} in the flow's units, and replace
+# the kit's line for that layer.
+set fitted {}
+
+set channel [open [file join $stock setRC.tcl] r]
+set stock_rc [read $channel]
+close $channel
+set rc_lines {}
+foreach line [split $stock_rc \n] {
+    if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s} $line -> layer] && [dict exists $fitted $layer]} {
+        lassign [dict get $fitted $layer] resistance capacitance
+        lappend rc_lines "set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance"
+    } elseif {[regexp {^\s*set_(layer|wire)_rc} $line]} {
+        lappend rc_lines [string trim $line]
+    }
+}
+if {![llength $rc_lines]} {
+    puts stderr "platform: no set_layer_rc in [file join $stock setRC.tcl]"
+    exit 1
+}
+set rc_source [expr {[dict size $fitted] ? "layers [dict keys $fitted] fitted to this block's extraction, the rest" : "every layer"}]
+
+# Setup margin per pre-route stage, in ns
+# Each is the setup slack that repair must leave at that stage so that the
+# next stage's estimate still closes. They rest on figures reported for this kit,
+# not yet on this block's own correlation, which will replace them.
+set margins {
+    PLACE 0.35 {the tree adds skew between gated and free branches, reported
+        at 270 to 330 ps for a gated block of about 17,000 cells}
+    CTS 0.6 {setup read about 0.6 ns worse at global route than after the
+        tree on this kit}
+    GRT 0.0 {extracted setup read better than global route on this kit, so
+        global route is held to zero slack}
+}
+
+# Write the tightened platform files
+set config "# Generated by flow/platform.tcl from the installed platform and kit; do not edit\n\n"
+append config "include $stock/config.mk\n\n"
+append config "export DONT_USE_CELLS += [join [dict keys $dont_use]]\n\n"
+append config "export ADDITIONAL_LEFS += \$(PLATFORM_DIR)/lef/$sram.lef\n"
+append config "export ADDITIONAL_GDS += \$(PLATFORM_DIR)/gds/$sram.gds\n"
+append config "export ADDITIONAL_SLOW_LIBS += \$(PLATFORM_DIR)/lib/${sram}_slow_1p08V_125C.lib\n"
+append config "export ADDITIONAL_TYP_LIBS += \$(PLATFORM_DIR)/lib/${sram}_typ_1p20V_25C.lib\n"
+append config "export ADDITIONAL_FAST_LIBS += \$(PLATFORM_DIR)/lib/${sram}_fast_1p32V_m55C.lib\n\n"
+foreach {stage value reason} $margins {
+    append config "export ${stage}_SETUP_MARGIN = $value\n"
+}
+write_if_changed [file join $output config.mk] $config
+
+set text "# Generated by flow/platform.tcl; do not edit\n"
+append text "# Kit values for $rc_source, until this block's first extraction\n"
+append text "[join $rc_lines \n]\n"
+write_if_changed [file join $output setRC.tcl] $text
+
+# Put tracks on the cells' pin grid
+# The stock tracks swap the pitches of the horizontal and vertical layers, so
+# half the cell pins sit off track. Routing took a third of the time with
+# tracks at the technology LEF's pitches.
+set text "# Generated by flow/platform.tcl; do not edit\n"
+foreach {layer x_pitch y_pitch} {
+    Metal1 0.48 0.42
+    Metal2 0.48 0.42
+    Metal3 0.48 0.42
+    Metal4 0.48 0.42
+    Metal5 0.48 0.42
+    TopMetal1 2.28 2.28
+    TopMetal2 4.0 4.0
+} {
+    set offset [expr {$layer eq "TopMetal1" ? 1.46 : ($layer eq "TopMetal2" ? 2.0 : 0.0)}]
+    append text "make_tracks $layer -x_offset $offset -x_pitch $x_pitch -y_offset $offset -y_pitch $y_pitch\n"
+}
+write_if_changed [file join $output make_tracks.tcl] $text
+
+# Global-route capacity per layer
+# Metal2 carries most cell pins, so it is derated hardest; Metal1 holds the
+# rails and only short hops.
+set text "# Generated by flow/platform.tcl; do not edit\n"
+append text "set_routing_layers -signal \$::env(MIN_ROUTING_LAYER)-\$::env(MAX_ROUTING_LAYER)\n"
+foreach {layer adjustment} {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
+    append text "set_global_routing_layer_adjustment $layer $adjustment\n"
+}
+write_if_changed [file join $output fastroute.tcl] $text
+
+# Record what the set-up decided
+set text "Run-time platform from $stock and $kit\n\nDONT_USE additions:\n"
+foreach {cell reason} $dont_use {
+    append text "  $cell: [regsub -all {\s+} $reason { }]\n"
+}
+append text "\nSetup margins (ns):\n"
+foreach {stage value reason} $margins {
+    append text "  $stage $value: [regsub -all {\s+} $reason { }]\n"
+}
+append text "\nLayer RC: kit values for $rc_source\n"
+write_if_changed [file join $output setup.txt] $text
+puts "platform: $output ready"

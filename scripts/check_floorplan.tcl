@@ -1,0 +1,307 @@
+# Floorplan and scan targets
+
+set design $::env(CHECK_DESIGN)
+set failures 0
+
+proc fail {message} {
+    global failures
+    puts "check_floorplan: FAIL $message"
+    incr failures
+}
+
+proc microns {value} {
+    return [ord::dbu_to_microns $value]
+}
+
+# Read the design
+if {[file extension $design] eq ".def"} {
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(SC_LEF)
+    foreach lef $::env(ADDITIONAL_LEFS) {
+        read_lef $lef
+    }
+    read_def $design
+} else {
+    read_db $design
+}
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+puts "check_floorplan: $design"
+
+# Hold utilization to the target
+# Utilization counts standard cells and macros over the core, as the flow's
+# CORE_UTILIZATION does. Port buffers and tie cells added since the core was
+# sized take up to one point, so the tolerance is two points.
+set tolerance 2.0
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+set scan_flops 0
+set plain_flops {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+        continue
+    }
+    if {[$master getType] ne "CORE"} {
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match sg13g2_sdf* [$master getName]]} {
+        incr scan_flops
+    } elseif {[string match sg13g2_df* [$master getName]]} {
+        lappend plain_flops [$inst getName]
+    }
+}
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set target $::env(CORE_UTILIZATION)
+puts [format "check_floorplan: core %.1f x %.1f um, utilization %.1f%% (target %s%% +/- %.1f)" \
+    [microns [$core dx]] [microns [$core dy]] $utilization $target $tolerance]
+if {abs($utilization - $target) > $tolerance} {
+    fail [format "utilization %.1f%% is off the %s%% target" $utilization $target]
+}
+
+# Check the aspect ratio
+set aspect [expr {double([$core dy]) / [$core dx]}]
+if {abs($aspect - $::env(CORE_ASPECT_RATIO)) > 0.02} {
+    fail [format "core height over width is %.3f, not %s" $aspect $::env(CORE_ASPECT_RATIO)]
+}
+
+# Check scan replacement
+puts "check_floorplan: $scan_flops scan flip-flops, [llength $plain_flops] plain ones"
+if {$scan_flops == 0} {
+    fail "no scan flip-flops"
+}
+foreach name [lrange $plain_flops 0 9] {
+    fail "flip-flop $name was not replaced by a scan flip-flop"
+}
+
+# Check the macro arrangement
+# Plate pairs stack in the corners, even macro above odd, R0 over MX, with
+# pin edges facing across a 90 um channel. The coefficient macro sits in R0
+# at the north edge.
+set pairs {}
+foreach inst $macros {
+    set name [$inst getName]
+    if {[$inst getOrient] ni {R0 MX}} {
+        fail "macro $name is in [$inst getOrient], not R0 or MX"
+    }
+    if {[regexp {u_map([0-3])_(even|odd)\.u_macro$} $name -> plate parity]} {
+        dict set pairs $plate $parity $inst
+    } elseif {[regexp {u_coef\.u_macro$} $name]} {
+        if {[$inst getOrient] ne "R0" || [[$inst getBBox] yMax] != [$core yMax]} {
+            fail "u_coef is not at the north edge with its pins down"
+        }
+    } else {
+        fail "unexpected macro $name"
+    }
+}
+foreach plate {0 1 2 3} {
+    if {![dict exists $pairs $plate even] || ![dict exists $pairs $plate odd]} {
+        fail "plate $plate lacks a macro"
+        continue
+    }
+    set even [dict get $pairs $plate even]
+    set odd [dict get $pairs $plate odd]
+    if {[$even getOrient] ne "R0" || [$odd getOrient] ne "MX"} {
+        fail "plate $plate pins do not face each other ([$even getOrient] over [$odd getOrient])"
+    }
+    set channel [microns [expr {[[$even getBBox] yMin] - [[$odd getBBox] yMax]}]]
+    if {abs($channel - 90.0) > 0.5} {
+        fail "plate $plate channel is $channel um, not 90 um"
+    }
+    set west [expr {$plate % 2 == 0}]
+    set edge_x [expr {$west ? [[$even getBBox] xMin] == [$core xMin] : [[$even getBBox] xMax] == [$core xMax]}]
+    set north [expr {$plate < 2}]
+    set edge_y [expr {$north ? [[$even getBBox] yMax] == [$core yMax] : [[$odd getBBox] yMin] == [$core yMin]}]
+    if {!$edge_x || !$edge_y} {
+        fail "plate $plate pair is not in its corner"
+    }
+}
+
+# Check halos and channel keep-outs
+# Each macro needs a halo, and a soft blockage must cover each channel mouth.
+# No placed cell may sit in a halo.
+foreach inst $macros {
+    set halo [$inst getHalo]
+    if {$halo eq "NULL"} {
+        fail "macro [$inst getName] has no halo"
+    }
+}
+set soft {}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        lappend soft [$blockage getBBox]
+    }
+}
+foreach plate {0 1 2 3} {
+    if {![dict exists $pairs $plate even] || ![dict exists $pairs $plate odd]} {
+        continue
+    }
+    set even [[dict get $pairs $plate even] getBBox]
+    set odd [[dict get $pairs $plate odd] getBBox]
+    set mouth_x [expr {$plate % 2 == 0 ? [$even xMax] : [$even xMin]}]
+    set mouth_y [expr {([$odd yMax] + [$even yMin]) / 2}]
+    set covered 0
+    foreach box $soft {
+        if {[$box xMin] <= $mouth_x && $mouth_x <= [$box xMax] && [$box yMin] <= $mouth_y && $mouth_y <= [$box yMax]} {
+            set covered 1
+        }
+    }
+    if {!$covered} {
+        fail "plate $plate channel mouth has no soft blockage"
+    }
+}
+# Global placement is not legal yet, so the halos are held by the rows: no
+# row may reach into a halo. Cells whose centre lies in a halo are only
+# counted, since legalization moves them onto rows.
+set in_halo 0
+foreach macro $macros {
+    set box [$macro getBBox]
+    set halo [$macro getHalo]
+    if {$halo eq "NULL"} {
+        continue
+    }
+    set keep_left [expr {[$box xMin] - [$halo xMin]}]
+    set keep_bottom [expr {[$box yMin] - [$halo yMin]}]
+    set keep_right [expr {[$box xMax] + [$halo xMax]}]
+    set keep_top [expr {[$box yMax] + [$halo yMax]}]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMin] < $keep_right && [$row_box xMax] > $keep_left && [$row_box yMin] < $keep_top && [$row_box yMax] > $keep_bottom} {
+            fail "row [$row getName] reaches into the halo of [$macro getName]"
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE" || ![$inst isPlaced]} {
+            continue
+        }
+        set cell [$inst getBBox]
+        set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+        set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+        if {$x > $keep_left && $x < $keep_right && $y > $keep_bottom && $y < $keep_top} {
+            incr in_halo
+        }
+    }
+}
+puts "check_floorplan: $in_halo cell centres in halos before legalization"
+
+# Check pin sides
+# Each interface has its edge, and no pin may sit beside a macro on it.
+set sides {
+    head_* left
+    servo_strobe top
+    sp_* top
+    force_* right
+}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set expected bottom
+    foreach {pattern side} $sides {
+        if {[string match $pattern $name]} {
+            set expected $side
+            break
+        }
+    }
+    set bpins [$bterm getBPins]
+    if {![llength $bpins]} {
+        fail "pin $name is not placed"
+        continue
+    }
+    set box [[lindex $bpins 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[$box xMin] <= [$die xMin]} {
+        set side left
+    } elseif {[$box xMax] >= [$die xMax]} {
+        set side right
+    } elseif {[$box yMin] <= [$die yMin]} {
+        set side bottom
+    } elseif {[$box yMax] >= [$die yMax]} {
+        set side top
+    } else {
+        set side inside
+    }
+    if {$side ne $expected} {
+        fail "pin $name is on the $side edge, not $expected"
+        continue
+    }
+    foreach macro $macros {
+        set mbox [$macro getBBox]
+        set beside 0
+        switch $side {
+            left { set beside [expr {[$mbox xMin] == [$core xMin] && $y >= [$mbox yMin] && $y <= [$mbox yMax]}] }
+            right { set beside [expr {[$mbox xMax] == [$core xMax] && $y >= [$mbox yMin] && $y <= [$mbox yMax]}] }
+            bottom { set beside [expr {[$mbox yMin] == [$core yMin] && $x >= [$mbox xMin] && $x <= [$mbox xMax]}] }
+            top { set beside [expr {[$mbox yMax] == [$core yMax] && $x >= [$mbox xMin] && $x <= [$mbox xMax]}] }
+        }
+        if {$beside} {
+            fail "pin $name sits beside [$macro getName]"
+        }
+    }
+}
+
+# Check routing layers and the grid
+# Signals route on Metal1 to Metal5; the grid uses Metal1, Metal5 and
+# TopMetal1 (with Metal4 only inside the SRAMs' pins), and the block's supply
+# pins are on TopMetal1. Nothing may use TopMetal2.
+if {$::env(MIN_ROUTING_LAYER) ne "Metal1" || $::env(MAX_ROUTING_LAYER) ne "Metal5"} {
+    fail "signal routing layers are $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), not Metal1 to Metal5"
+}
+foreach net {VDD VSS} {
+    set supply [$block findNet $net]
+    if {$supply eq "NULL"} {
+        fail "no $net net"
+        continue
+    }
+    set layers {}
+    foreach swire [$supply getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia]} {
+                dict incr layers [[$wire getTechLayer] getName]
+            }
+        }
+    }
+    foreach layer [dict keys $layers] {
+        if {$layer ni {Metal1 Metal5 TopMetal1}} {
+            fail "$net grid has [dict get $layers $layer] wires on $layer"
+        }
+    }
+    foreach layer {Metal1 Metal5 TopMetal1} {
+        if {![dict exists $layers $layer]} {
+            fail "$net grid has nothing on $layer"
+        }
+    }
+    foreach bterm [$supply getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] ne "TopMetal1"} {
+                    fail "$net pin on [[$box getTechLayer] getName], not TopMetal1"
+                }
+            }
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] in {TopMetal1 TopMetal2} && [[$bterm getNet] getSigType] ni {POWER GROUND}} {
+                fail "signal pin [$bterm getName] is on [[$box getTechLayer] getName]"
+            }
+        }
+    }
+}
+
+if {$failures} {
+    puts "check_floorplan: $failures failures"
+    exit 1
+}
+puts "check_floorplan: passed"
