@@ -16,12 +16,12 @@ export TERM := xterm
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_BUILD) NUM_CORES=8
 
-# Every CI step; other parts of the project add theirs
-CI_TARGETS += ci-flow
+# Every CI step
+CI_TARGETS += ci-function ci-flow ci-early
 
 .DEFAULT_GOAL := ci-flow
 
-.PHONY: ci ci-flow platform inputs synth units floorplan place place-global \
+.PHONY: ci ci-function ci-early bench ci-flow platform inputs synth units floorplan place place-global \
 	place-report cts route final check-flow check-floorplan check-tests clean-flow
 
 ci: $(CI_TARGETS)
@@ -91,3 +91,17 @@ ci-flow:
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects
+
+# Testbench on the RTL, outside the sign-off command
+bench:
+	bash tb/run_bench.sh
+
+# Sign-off of the function: lock, design and bench
+SIGNOFF_FUNCTION := lock,design,bench
+
+ci-function:
+	signoff run signoff/dalby_spc.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/ci/function
+
+# Constraints and taps of the placed design, every mode and corner
+ci-early: ci-flow
+	signoff run signoff/dalby_spc.toml --early $(RESULTS)/3_3_place_gp.odb --out $(BUILD)/ci/early

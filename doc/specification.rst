@@ -55,6 +55,13 @@ The block has two modes. In ``func`` both clocks run at their rates and
 never mix the two domains. Clock gates are ``sg13g2_slgcp_1`` cells behind
 the ``clock_gate`` wrapper, with ``scan_en`` on the test enable.
 
+Port budgets count from the mean clock arrival at the registers. In
+``func`` they are those of the interface description, and the scan ports
+get half the period of their chain's clock (``scan_in[7:0]`` and
+``scan_out[7:0]`` on clk_core, ``scan_in[8]`` and ``scan_out[8]`` on
+clk_host). In ``shift`` every port gets half the 40 ns period (20 ns) in
+and out. ``test_mode`` and ``scan_en`` are static in both modes.
+
 Resets
 ~~~~~~
 

@@ -30,3 +30,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the RTL declares the scan ports; the flow replaces flip-flops by scan flip-flops and stitches the chains after placement"
+
+# scan shift: every port gets half the 40 ns period, from the specification
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
