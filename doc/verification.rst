@@ -1,0 +1,197 @@
+Dalby-SPC verification
+======================
+
+The self-checking testbench ``dalby_spc_tb`` (``tb/dalby_spc_tb.sv``) drives
+``dalby_spc`` at its ports only. It runs clk_core at ``+period_ns`` (8.620 ns
+by default) and clk_host at 20.833 ns, with a clk_host phase drawn from
+``+seed``, so the two clocks keep a non-integer ratio and a random offset.
+Three runs replay vector files that the bit-exact reference model writes. The
+other three are directed reset runs whose expected values follow from the
+specification alone.
+
+Every run ends with ``BENCH PASS``, or with ``BENCH FAIL`` and the case,
+cycle and values that failed. A watchdog ends a run that hangs.
+
+Running the bench
+-----------------
+
+``tb/run_bench.sh`` builds the RTL of ``design.json`` and the testbench with
+Verilator 5 into ``build/bench/``. It uses the PDK's SRAM model
+(``RM_IHPSG13_1P_512x32_c2_bm_bist`` with ``-DFUNCTIONAL``) and its
+``sg13g2_slgcp_1`` model, so ``PDK_ROOT`` must be set. With no arguments it
+runs all six runs. Name runs to run only those, and set ``SEED`` for another
+random start::
+
+   tb/run_bench.sh
+   SEED=7 tb/run_bench.sh reset_core reset_both
+
+It prints one line per run with its result and time, and exits non-zero
+when any run fails. The log of each run is ``build/bench/RUN.log``.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Source
+     - What it checks
+   * - workload
+     - ``tests/cases/workload.vec``
+     - sustained servo samples, every force command bit-exact against the
+       model, and the worst strobe-to-force latency
+   * - registers
+     - ``tests/cases/registers.vec``
+     - register map, reset values, refused writes and addresses
+   * - review
+     - ``tests/cases/review.vec``
+     - the cases of the design review: silent heads, dropped samples, busy
+       strobes, drop limit and fault
+   * - reset_core
+     - directed
+     - rst_core_n alone
+   * - reset_host
+     - directed
+     - rst_host_n alone
+   * - reset_both
+     - directed
+     - both resets, together and with a skew
+
+These checks are active in every run:
+
+* Each force command is compared with the next expected command, and a
+  force command that is not expected fails the run.
+* The latency of each force command, from the strobe rise (the edge at which
+  ``servo_strobe`` is first sampled 1) to the edge at which ``force_valid``
+  is first sampled 1, must be at most 480 cycles.
+* ``reg_ack`` is exactly one cycle long, never comes without a request, and
+  never rises while ``rst_host_n`` is asserted.
+* ``sp_ready`` and ``force_valid`` are 0 while ``rst_core_n`` is asserted.
+* ``force_valid``, ``sp_ready``, ``reg_ack`` and ``reg_err`` are never
+  unknown after their reset has been released.
+
+Directed reset runs
+-------------------
+
+The directed runs load the coefficient macro so that heads 0 to 2 carry the
+identity Jacobian and stand still, all weights are 1.0, and A, B and C are 0.
+Every accepted sample then has d_pose = 0, the pose stays at the value that
+the host wrote, and the force command is sat24(rnd12(D e)) with
+e = sat25(sp - pose). The testbench computes this itself. Heads 3 to 7 move
+and one of them is sometimes silent for an interval, which exercises the
+head receivers and ``HEADS`` without changing the solve.
+
+Background traffic runs during most phases. One process streams head words,
+sends setpoints (some at the strobe edge), strobes every 2,900 to 3,050
+cycles and checks ``HEADS``, ``STATUS``, ``LATENCY``, ``SAMPLES``,
+``SETPOINT``, ``FORCE``, ``STATE`` and ``POSE`` after each sample. A second
+process issues random register reads and writes (coefficients, free map
+nodes, configuration, refused addresses and read-only registers) and checks
+every read against a copy of the storage that the testbench keeps.
+
+Each directed run goes through these phases for its reset:
+
+1. Reset in mid-traffic, at a random point and length, with a read presented
+   at the release, the register reset values checked after a core reset, and
+   the servo brought back up.
+2. Minimum-length resets (10 clk_host cycles) from a random traffic state,
+   each followed by a read at the release and a check of the reset values.
+3. Six minimum resets with a read presented at the release, at random
+   phases.
+4. The reset asserted at every clk_core cycle of a map access, write and read
+   (the sweep covers the whole handshake). The written word is old or new,
+   its neighbours and the word of the other macro of its plate are unchanged,
+   and a read at the release returns its own data.
+5. A final read-back of every word and register that the testbench knows.
+
+``reset_core`` and ``reset_both`` also hold the core domain in reset and
+check that a read and a map write end with ``reg_err`` and that the word is
+unchanged. ``reset_host`` also resets the host domain while a read waits for
+an SRAM that the engine is using, then checks that a read presented at the
+release returns its own data.
+
+The rules for an access that a reset cuts short are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Accepted outcome
+   * - Host reset during an access
+     - the access is dropped, and a write leaves the old or the new word
+   * - Core reset during an access
+     - ``reg_err`` with ``reg_rdata`` 0, or a normal end with the right data
+   * - Write cut short by a core reset
+     - ``reg_err`` with the old or the new word, or no error with the new
+       word
+   * - Read presented at the release of rst_core_n
+     - ``reg_err``
+   * - Read presented at the release of rst_host_n alone
+     - the right data
+
+An access that starts later than 8 clk_core cycles after a core reset ends is
+judged as ordinary traffic.
+
+Vector format
+-------------
+
+A vector file (``tests/cases/NAME.vec``) is plain text with one command per
+line. Fields are separated by single spaces and numbers are hexadecimal
+without ``0x`` unless stated. Lines that start with ``#`` are comments. The
+commands run in order, each one blocking until it is done, while the head
+stream and the force monitor run in the background.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Meaning
+   * - ``hw ADDR DATA``
+     - host write, expect ``reg_err`` = 0
+   * - ``hwe ADDR DATA``
+     - host write, expect ``reg_err`` = 1
+   * - ``hr ADDR DATA``
+     - host read, expect ``reg_err`` = 0 and ``reg_rdata`` = DATA
+   * - ``hrm ADDR DATA MASK``
+     - host read, expect ``reg_err`` = 0 and (``reg_rdata`` & MASK) = DATA
+   * - ``hre ADDR``
+     - host read, expect ``reg_err`` = 1
+   * - ``heads MASK A0 B0 ... A7 B7``
+     - the heads in MASK send words, round-robin at one word a cycle, until
+       the next strobe, and head h carries Ah and Bh in its last word
+   * - ``sp P0 P1 P2 P3 P4 P5``
+     - transfer one setpoint on ``sp_valid`` and ``sp_ready``
+   * - ``strobe``
+     - wait until every head in MASK has sent its target, then raise
+       ``servo_strobe`` for 8 clk_core cycles
+   * - ``force F0 F1 F2 F3 F4 F5``
+     - expect the next force command (six 24-bit words), written right after
+       the strobe that causes it
+   * - ``wait N``
+     - wait N (decimal) clk_core cycles
+   * - ``end``
+     - every expected force command must have arrived, and no other
+
+A head moves from its previous word to its target in one to six words, so
+the head receivers see intermediate counts. Between two targets a head's
+count moves by less than 2^31.
+
+The model keeps to these timing rules, so that its results do not depend on
+the engine's exact cycle counts. Strobes that start a sample are at least
+2,900 cycles apart. A strobe meant to hit a busy engine comes 100 to 300
+cycles after a started one. Pose and coefficient writes that must be refused
+come within 100 cycles after a started strobe. Reads of ``POSE``, ``STATE``,
+``FORCE`` and ``SETPOINT`` come at least 2,200 cycles after a strobe.
+
+A strobe counts as the start of a sample, for the latency, when no other
+strobe rise came in the 2,000 cycles before it.
+
+Figures
+-------
+
+The workload run prints ``FIGURE latency_cycles N`` before ``BENCH PASS``,
+with N the worst latency of the run. Sign-off reads it as
+``bench_latency_cycles``, whose bound is 480. Every run ends with a summary
+line that gives the number of force commands, register accesses, head words
+and resets, and the worst latency.

@@ -1,0 +1,1639 @@
+// Dalby-SPC top-level testbench
+`timescale 1ns / 1ps
+
+module dalby_spc_tb;
+
+  localparam int LATENCY_BOUND = 480;
+  localparam int SAMPLE_CYCLES = 2900;
+  localparam int BUSY_CYCLES = 2000;
+  localparam int QUIET_CYCLES = 2200;
+  localparam int RESET_MIN_HOST_CYCLES = 10;
+  localparam real HOST_PERIOD = 20.833;
+  localparam int HOST_TIMEOUT_CYCLES = 4000;
+  localparam real WATCHDOG_NS = 12.0e6;
+
+  // Accesses that start this many clk_core cycles after a core reset ends may
+  // still meet its synchronizers, so they may end with reg_err.
+  localparam int CORE_RESET_TAIL = 8;
+
+  localparam logic [31:0] ID_VALUE = 32'h0D5C_0100;
+  localparam logic [15:0] ADDR_ID = 16'h0000;
+  localparam logic [15:0] ADDR_CTRL = 16'h0001;
+  localparam logic [15:0] ADDR_STATUS = 16'h0002;
+  localparam logic [15:0] ADDR_STICKY = 16'h0003;
+  localparam logic [15:0] ADDR_PIVOT_MIN = 16'h0004;
+  localparam logic [15:0] ADDR_DROP_LIMIT = 16'h0005;
+  localparam logic [15:0] ADDR_SAMPLES = 16'h0006;
+  localparam logic [15:0] ADDR_DROPS = 16'h0007;
+  localparam logic [15:0] ADDR_IGNORED = 16'h0008;
+  localparam logic [15:0] ADDR_LATENCY = 16'h0009;
+  localparam logic [15:0] ADDR_HEADS = 16'h000A;
+  localparam logic [15:0] ADDR_POSE = 16'h0010;
+  localparam logic [15:0] ADDR_SETPOINT = 16'h0020;
+  localparam logic [15:0] ADDR_FORCE = 16'h0030;
+  localparam logic [15:0] ADDR_STATE = 16'h0040;
+  localparam logic [15:0] ADDR_COEF = 16'h1000;
+  localparam logic [15:0] ADDR_MAP = 16'h2000;
+
+  localparam int COEF_H = 'h000;
+  localparam int COEF_RAMP = 'h060;
+  localparam int COEF_A = 'h0A0;
+  localparam int COEF_B = 'h130;
+  localparam int COEF_C = 'h178;
+  localparam int COEF_D = 'h1C0;
+  localparam int COEF_OFFSET = 'h1F0;
+
+  // ports
+  logic clk_core = 1'b0;
+  logic clk_host = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_host_n = 1'b1;
+  logic head_valid = 1'b0;
+  logic [2:0] head_tag = '0;
+  logic [63:0] head_data = '0;
+  logic servo_strobe = 1'b0;
+  logic sp_valid = 1'b0;
+  logic sp_ready;
+  logic [191:0] sp_pose = '0;
+  logic force_valid;
+  logic [143:0] force_cmd;
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic reg_err;
+  logic [31:0] reg_rdata;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [8:0] scan_in = '0;
+  logic [8:0] scan_out;
+
+  dalby_spc dut (
+    .clk_core     (clk_core),
+    .clk_host     (clk_host),
+    .rst_core_n   (rst_core_n),
+    .rst_host_n   (rst_host_n),
+    .head_valid   (head_valid),
+    .head_tag     (head_tag),
+    .head_data    (head_data),
+    .servo_strobe (servo_strobe),
+    .sp_valid     (sp_valid),
+    .sp_ready     (sp_ready),
+    .sp_pose      (sp_pose),
+    .force_valid  (force_valid),
+    .force_cmd    (force_cmd),
+    .reg_req      (reg_req),
+    .reg_we       (reg_we),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (reg_ack),
+    .reg_err      (reg_err),
+    .reg_rdata    (reg_rdata),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // run settings
+  string test_name = "workload";
+  int unsigned seed = 1;
+  real core_period = 8.620;
+  real host_phase = 0.0;
+
+  longint core_cycle = 0;
+  longint host_cycle = 0;
+
+  always @(posedge clk_core) core_cycle <= core_cycle + 1;
+  always @(posedge clk_host) host_cycle <= host_cycle + 1;
+
+  bit finished = 1'b0;
+
+  function automatic void fail(input string reason);
+    if (!finished) begin
+      finished = 1'b1;
+      $display("BENCH FAIL %s: %s (clk_core cycle %0d, clk_host cycle %0d, %0.3f ns)",
+               test_name, reason, core_cycle, host_cycle, $realtime);
+    end
+    $finish;
+  endfunction
+
+  function automatic string choose(input bit condition, input string when_true, input string when_false);
+    return condition ? when_true : when_false;
+  endfunction
+
+  function automatic longint rnd(input longint value, input int shift);
+    if (shift == 0) return value;
+    return (value + (longint'(1) <<< (shift - 1))) >>> shift;
+  endfunction
+
+  function automatic longint sat(input longint value, input int bits);
+    longint high = (longint'(1) <<< (bits - 1)) - 1;
+    longint low = -(longint'(1) <<< (bits - 1));
+    if (value > high) return high;
+    if (value < low) return low;
+    return value;
+  endfunction
+
+  function automatic int rand_range(input int low, input int high);
+    return low + int'($urandom_range(0, high - low));
+  endfunction
+
+  // Reset bookkeeping
+
+  int core_reset_count = 0;
+  int host_reset_count = 0;
+  real core_reset_start[$];
+  real core_reset_end[$];
+  longint core_release_cycle = 0;
+  longint host_release_cycle = 0;
+  bit core_armed = 1'b0;
+  bit host_armed = 1'b0;
+  bit edge_checks_armed = 1'b0;
+
+  // Record each core reset, so that accesses that meet one are judged by the
+  // rules of a reset and not as ordinary traffic.
+  always @(negedge rst_core_n) begin
+    core_reset_count++;
+    core_reset_start.push_back($realtime);
+    core_reset_end.push_back(1.0e30);
+    on_core_reset();
+  end
+
+  always @(posedge rst_core_n) begin
+    if (core_reset_end.size() > 0) core_reset_end[core_reset_end.size() - 1] = $realtime;
+    core_release_cycle = core_cycle;
+    core_armed = 1'b1;
+  end
+
+  always @(negedge rst_host_n) host_reset_count++;
+
+  always @(posedge rst_host_n) begin
+    host_release_cycle = host_cycle;
+    host_armed = 1'b1;
+  end
+
+  function automatic bit core_reset_near(input real start_time, input real end_time);
+    real tail = CORE_RESET_TAIL * core_period;
+    for (int i = 0; i < core_reset_start.size(); i++) begin
+      if (core_reset_start[i] <= end_time && core_reset_end[i] + tail >= start_time) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit core_in_reset_tail();
+    return rst_core_n !== 1'b1 || core_cycle < core_release_cycle + CORE_RESET_TAIL;
+  endfunction
+
+  // Port rules during reset
+  always @(posedge reg_ack) begin
+    if (edge_checks_armed && rst_host_n === 1'b0) fail("reg_ack rose while rst_host_n is asserted");
+  end
+
+  always @(posedge sp_ready) begin
+    if (edge_checks_armed && rst_core_n === 1'b0) fail("sp_ready rose while rst_core_n is asserted");
+  end
+
+  always @(negedge clk_core) begin
+    if (core_armed && $isunknown({force_valid, sp_ready})) begin
+      fail($sformatf("unknown output after reset: force_valid %b sp_ready %b", force_valid, sp_ready));
+    end
+    if (edge_checks_armed && rst_core_n === 1'b0 && sp_ready !== 1'b0) fail("sp_ready is 1 while rst_core_n is asserted");
+    if (edge_checks_armed && rst_core_n === 1'b0 && force_valid === 1'b1) fail("force_valid is 1 while rst_core_n is asserted");
+  end
+
+  always @(negedge clk_host) begin
+    if (host_armed && $isunknown({reg_ack, reg_err})) begin
+      fail($sformatf("unknown output after reset: reg_ack %b reg_err %b", reg_ack, reg_err));
+    end
+    if (edge_checks_armed && rst_host_n === 1'b0 && reg_ack !== 1'b0) fail("reg_ack is 1 while rst_host_n is asserted");
+  end
+
+  // Shadow of storage and configuration
+
+  logic [31:0] shadow_value[int];
+  logic [31:0] shadow_other[int];
+  bit shadow_either[int];
+  bit shadow_unknown[int];
+
+  function automatic void shadow_set(input int address, input logic [31:0] value);
+    shadow_value[address] = value;
+    shadow_either[address] = 1'b0;
+    shadow_unknown[address] = 1'b0;
+  endfunction
+
+  // Track a word that the bench is about to write for the first time.
+  function automatic void shadow_track(input int address);
+    if (shadow_value.exists(address)) return;
+    shadow_value[address] = '0;
+    shadow_either[address] = 1'b0;
+    shadow_unknown[address] = 1'b1;
+  endfunction
+
+  function automatic bit shadow_known(input int address);
+    return shadow_value.exists(address) && !shadow_unknown[address];
+  endfunction
+
+  // Either the old or the new value may stand after an access cut short by a
+  // reset. A second such write before a read-back leaves the word unknown.
+  function automatic void shadow_set_either(input int address, input logic [31:0] value);
+    if (!shadow_value.exists(address) || shadow_unknown[address]) return;
+    if (shadow_value[address] === value) begin
+      shadow_set(address, value);
+      return;
+    end
+    if (shadow_either[address]) begin
+      shadow_unknown[address] = 1'b1;
+      shadow_either[address] = 1'b0;
+      return;
+    end
+    shadow_other[address] = value;
+    shadow_either[address] = 1'b1;
+  endfunction
+
+  function automatic logic [31:0] register_read_value(input int address, input logic [31:0] value);
+    if (address == ADDR_CTRL) return {31'b0, value[0]};
+    if (address == ADDR_PIVOT_MIN) return {7'b0, value[24:0]};
+    if (address == ADDR_DROP_LIMIT) return {28'b0, value[3:0]};
+    if (address >= ADDR_POSE && address < ADDR_POSE + 12 && address[0]) return {{16{value[15]}}, value[15:0]};
+    return value;
+  endfunction
+
+  function automatic bit is_storage(input int address);
+    return address >= ADDR_COEF && address < ADDR_COEF + 512 || address >= ADDR_MAP && address < ADDR_MAP + 4096;
+  endfunction
+
+  function automatic bit is_map(input int address);
+    return address >= ADDR_MAP && address < ADDR_MAP + 4096;
+  endfunction
+
+  function automatic bit valid_address(input int address);
+    if (address <= ADDR_HEADS) return 1'b1;
+    if (address >= ADDR_POSE && address < ADDR_POSE + 12) return 1'b1;
+    if (address >= ADDR_SETPOINT && address < ADDR_SETPOINT + 6) return 1'b1;
+    if (address >= ADDR_FORCE && address < ADDR_FORCE + 6) return 1'b1;
+    if (address >= ADDR_STATE && address < ADDR_STATE + 12) return 1'b1;
+    return is_storage(address);
+  endfunction
+
+  bit servo_enabled_known = 1'b0;
+
+  function automatic void shadow_core_reset();
+    shadow_set(ADDR_CTRL, 32'h0);
+    shadow_set(ADDR_PIVOT_MIN, 32'h400);
+    shadow_set(ADDR_DROP_LIMIT, 32'h4);
+    for (int k = 0; k < 12; k++) shadow_set(ADDR_POSE + k, 32'h0);
+    servo_enabled_known = 1'b0;
+  endfunction
+
+  // Host register port
+
+  bit host_lock = 1'b0;
+  bit host_pending = 1'b0;
+  bit main_wants_port = 1'b0;
+  int host_accesses = 0;
+
+  typedef struct {
+    bit err;
+    logic [31:0] rdata;
+    bit aborted;
+    bit core_reset;
+    real start_time;
+    real end_time;
+    longint host_cycles;
+  } access_t;
+
+  task automatic host_acquire(input bit priority_caller);
+    if (!priority_caller) begin
+      while (host_lock || main_wants_port) @(negedge clk_host);
+    end else begin
+      while (host_lock) @(negedge clk_host);
+    end
+    host_lock = 1'b1;
+  endtask
+
+  task automatic host_release();
+    host_lock = 1'b0;
+  endtask
+
+  // Present one access now and hold it until reg_ack. A host reset is the only
+  // way to give up a request, so the request falls while rst_host_n is low.
+  task automatic host_do(input bit write, input logic [15:0] address, input logic [31:0] data,
+                         output access_t result);
+    int resets = host_reset_count;
+    longint started = host_cycle;
+    int waited = 0;
+    result.err = 1'b0;
+    result.rdata = '0;
+    result.aborted = 1'b0;
+    result.start_time = $realtime;
+    while (rst_host_n !== 1'b1) begin
+      @(posedge rst_host_n);
+      resets = host_reset_count;
+      result.start_time = $realtime;
+    end
+    reg_req = 1'b1;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = write ? data : $urandom;
+    host_pending = 1'b1;
+    forever begin
+      @(negedge clk_host);
+      if (host_reset_count != resets) begin
+        reg_req = 1'b0;
+        host_pending = 1'b0;
+        result.aborted = 1'b1;
+        result.end_time = $realtime;
+        result.core_reset = core_reset_near(result.start_time, result.end_time);
+        result.host_cycles = host_cycle - started;
+        return;
+      end
+      if (reg_ack === 1'b1) break;
+      waited++;
+      if (waited > HOST_TIMEOUT_CYCLES) begin
+        fail($sformatf("no reg_ack %0d clk_host cycles after a %s of 0x%04h", waited, choose(write, "write", "read"), address));
+      end
+    end
+    result.err = reg_err;
+    result.rdata = reg_rdata;
+    result.end_time = $realtime;
+    @(negedge clk_host);
+    if (host_reset_count == resets && reg_ack !== 1'b0) fail($sformatf("reg_ack longer than one cycle at 0x%04h", address));
+    reg_req = 1'b0;
+    host_pending = 1'b0;
+    result.core_reset = core_reset_near(result.start_time, result.end_time);
+    result.host_cycles = host_cycle - started;
+    host_accesses++;
+  endtask
+
+  always @(negedge clk_host) begin
+    if (host_armed && !host_pending && reg_ack === 1'b1) fail("reg_ack without a request");
+  end
+
+  // Judge an access against the shadow and the register map, and update the
+  // shadow. Returns 1 when the access ended normally.
+  function automatic bit judge(input bit write, input int address, input logic [31:0] data,
+                               input access_t result, input bit servo_off_known, input string origin);
+    string what = $sformatf("%s: %s of 0x%04h", origin, choose(write, "write", "read"), address);
+    bit refused;
+    if (result.aborted) begin
+      if (write && valid_address(address)) begin
+        if (shadow_value.exists(address)) shadow_set_either(address, register_read_value(address, data));
+      end
+      return 1'b0;
+    end
+    if (result.err && result.rdata !== 32'h0) begin
+      fail($sformatf("%s ended with reg_err and reg_rdata 0x%08h, not 0", what, result.rdata));
+    end
+    if (result.core_reset) begin
+      if (write && shadow_value.exists(address)) begin
+        if (is_storage(address) && !result.err) shadow_set(address, register_read_value(address, data));
+        else shadow_set_either(address, register_read_value(address, data));
+      end
+      if (!write && !result.err) check_read(address, result.rdata, what);
+      return !result.err;
+    end
+    refused = !valid_address(address);
+    if (write) begin
+      if (address == ADDR_ID || address == ADDR_STATUS || (address >= ADDR_SAMPLES && address <= ADDR_HEADS)) refused = 1'b1;
+      if (address >= ADDR_SETPOINT && address < ADDR_STATE + 12) refused = 1'b1;
+    end
+    if (refused) begin
+      if (!result.err) fail($sformatf("%s ended without reg_err", what));
+      return 1'b0;
+    end
+    if (write && (address >= ADDR_COEF && address < ADDR_COEF + 512 || address >= ADDR_POSE && address < ADDR_POSE + 12)) begin
+      if (servo_enabled_known && !result.err) fail($sformatf("%s with the servo enabled ended without reg_err", what));
+      if (servo_off_known && result.err) fail($sformatf("%s with the servo off ended with reg_err", what));
+      if (!result.err && shadow_value.exists(address)) shadow_set(address, register_read_value(address, data));
+      return !result.err;
+    end
+    if (result.err) fail($sformatf("%s ended with reg_err", what));
+    if (write) begin
+      if (address == ADDR_CTRL || address == ADDR_PIVOT_MIN || address == ADDR_DROP_LIMIT || is_storage(address)) begin
+        shadow_set(address, register_read_value(address, data));
+      end
+      if (address == ADDR_CTRL) servo_enabled_known = data[0];
+    end else begin
+      check_read(address, result.rdata, what);
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void check_read(input int address, input logic [31:0] value, input string what);
+    if (address == ADDR_ID) begin
+      if (value !== ID_VALUE) fail($sformatf("%s returned 0x%08h, expected 0x%08h", what, value, ID_VALUE));
+      return;
+    end
+    if (!shadow_value.exists(address)) return;
+    if (shadow_unknown[address]) begin
+      shadow_set(address, value);
+      return;
+    end
+    if (value === shadow_value[address]) begin
+      shadow_either[address] = 1'b0;
+      return;
+    end
+    if (shadow_either.exists(address) && shadow_either[address] && value === shadow_other[address]) begin
+      shadow_set(address, value);
+      return;
+    end
+    if (shadow_either.exists(address) && shadow_either[address]) begin
+      fail($sformatf("%s returned 0x%08h, expected the old 0x%08h or the new 0x%08h",
+                     what, value, shadow_value[address], shadow_other[address]));
+    end
+    fail($sformatf("%s returned 0x%08h, expected 0x%08h", what, value, shadow_value[address]));
+  endfunction
+
+  task automatic host_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                             input string origin, output access_t result, output bit ok);
+    bit off_known;
+    host_acquire(1'b0);
+    @(negedge clk_host);
+    off_known = !servo_enabled_known && !core_in_reset_tail() && servo_off_known_now();
+    host_do(write, address, data, result);
+    ok = judge(write, address, data, result, off_known, origin);
+    host_release();
+  endtask
+
+  // Access from the main sequence, which goes ahead of background traffic.
+  task automatic main_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                             input string origin, output access_t result, output bit ok);
+    bit off_known;
+    main_wants_port = 1'b1;
+    host_acquire(1'b1);
+    if (rst_host_n === 1'b1) @(negedge clk_host);
+    off_known = !servo_enabled_known && !core_in_reset_tail() && servo_off_known_now();
+    host_do(write, address, data, result);
+    ok = judge(write, address, data, result, off_known, origin);
+    host_release();
+    main_wants_port = 1'b0;
+  endtask
+
+  task automatic main_write(input logic [15:0] address, input logic [31:0] data);
+    access_t result;
+    bit ok;
+    main_access(1'b1, address, data, "setup", result, ok);
+    if (!ok) fail($sformatf("setup write of 0x%04h did not complete", address));
+  endtask
+
+  task automatic main_read_expect(input logic [15:0] address, input logic [31:0] expected, input string what);
+    access_t result;
+    bit ok;
+    main_access(1'b0, address, 32'h0, what, result, ok);
+    if (!ok) fail($sformatf("%s: read of 0x%04h did not complete", what, address));
+    if (result.rdata !== expected) fail($sformatf("%s: read of 0x%04h returned 0x%08h, expected 0x%08h", what, address, result.rdata, expected));
+  endtask
+
+  // Strobes, head stream and setpoints
+
+  logic [7:0] stream_mask = '0;
+  logic [31:0] head_current[16];
+  logic [31:0] head_start[16];
+  logic [31:0] head_target[16];
+  int head_steps[8];
+  int head_sent[8];
+  logic [7:0] head_reached = '0;
+  int round_robin = 7;
+  bit strobe_request = 1'b0;
+  int strobe_high = 0;
+  bit strobe_with_setpoint = 1'b0;
+  logic [191:0] strobe_setpoint = '0;
+  bit strobe_setpoint_drop = 1'b0;
+  longint last_strobe_edge = -1000000;
+  longint fresh_strobe_edge = -1000000;
+  longint head_words = 0;
+
+  typedef struct {
+    longint edge_number;
+    logic [191:0] value;
+  } setpoint_t;
+
+  setpoint_t setpoint_history[$];
+
+  function automatic void record_setpoint(input longint edge_number, input logic [191:0] value);
+    setpoint_t entry;
+    entry.edge_number = edge_number;
+    entry.value = value;
+    setpoint_history.push_back(entry);
+    while (setpoint_history.size() > 16) void'(setpoint_history.pop_front());
+  endfunction
+
+  function automatic logic [191:0] setpoint_at(input longint edge_number);
+    logic [191:0] value = '0;
+    foreach (setpoint_history[i]) begin
+      if (setpoint_history[i].edge_number <= edge_number) value = setpoint_history[i].value;
+    end
+    return value;
+  endfunction
+
+  function automatic void heads_start(input logic [7:0] mask, input logic [31:0] targets[16], input int max_steps);
+    stream_mask = mask;
+    head_reached = '0;
+    for (int h = 0; h < 8; h++) begin
+      head_steps[h] = rand_range(1, max_steps);
+      head_sent[h] = 0;
+      for (int a = 0; a < 2; a++) begin
+        head_start[2 * h + a] = head_current[2 * h + a];
+        head_target[2 * h + a] = targets[2 * h + a];
+      end
+    end
+  endfunction
+
+  function automatic logic [31:0] ramp_value(input int axis, input int sent, input int steps);
+    longint delta = longint'($signed(head_target[axis] - head_start[axis]));
+    if (sent >= steps) return head_target[axis];
+    return head_start[axis] + 32'(delta * sent / steps);
+  endfunction
+
+  // Drive the head stream and the strobe from one process, so that the last
+  // word before a strobe and the strobe rise keep their order.
+  always @(negedge clk_core) begin
+    if (strobe_setpoint_drop) begin
+      sp_valid = 1'b0;
+      strobe_setpoint_drop = 1'b0;
+    end
+    if (strobe_high > 0) begin
+      strobe_high--;
+      if (strobe_high == 0) servo_strobe = 1'b0;
+      head_valid = 1'b0;
+    end else if (strobe_request && (head_reached | ~stream_mask) == 8'hFF) begin
+      longint rise;
+      rise = core_cycle + 1;
+      servo_strobe = 1'b1;
+      strobe_high = 8;
+      head_valid = 1'b0;
+      stream_mask = '0;
+      strobe_request = 1'b0;
+      if (rise - last_strobe_edge >= BUSY_CYCLES) fresh_strobe_edge = rise;
+      last_strobe_edge = rise;
+      if (strobe_with_setpoint && sp_ready === 1'b1 && rst_core_n === 1'b1) begin
+        sp_valid = 1'b1;
+        sp_pose = strobe_setpoint;
+        record_setpoint(rise, strobe_setpoint);
+        strobe_setpoint_drop = 1'b1;
+      end
+      strobe_with_setpoint = 1'b0;
+    end else if (stream_mask != 0) begin
+      int h;
+      logic [31:0] word_a;
+      logic [31:0] word_b;
+      h = round_robin;
+      do h = (h + 1) % 8; while (!stream_mask[h]);
+      round_robin = h;
+      if (!head_reached[h]) head_sent[h]++;
+      word_a = ramp_value(2 * h, head_sent[h], head_steps[h]);
+      word_b = ramp_value(2 * h + 1, head_sent[h], head_steps[h]);
+      if (head_sent[h] >= head_steps[h]) head_reached[h] = 1'b1;
+      head_current[2 * h] = word_a;
+      head_current[2 * h + 1] = word_b;
+      head_valid = 1'b1;
+      head_tag = 3'(h);
+      head_data = {word_b, word_a};
+      head_words++;
+    end else begin
+      head_valid = 1'b0;
+    end
+  end
+
+  task automatic strobe(input bit with_setpoint, input logic [191:0] setpoint, output longint rise);
+    int waited = 0;
+    strobe_with_setpoint = with_setpoint;
+    strobe_setpoint = setpoint;
+    strobe_request = 1'b1;
+    while (strobe_request) begin
+      @(negedge clk_core);
+      waited++;
+      if (waited > 4000) fail($sformatf("heads 0x%02h did not reach their targets for the strobe", stream_mask & ~head_reached));
+    end
+    rise = last_strobe_edge;
+    while (strobe_high > 0) @(negedge clk_core);
+  endtask
+
+  task automatic setpoint_send(input logic [191:0] value, output bit sent);
+    int waited = 0;
+    int resets = core_reset_count;
+    sent = 1'b0;
+    @(negedge clk_core);
+    sp_valid = 1'b1;
+    sp_pose = value;
+    forever begin
+      if (sp_ready === 1'b1 && rst_core_n === 1'b1) begin
+        record_setpoint(core_cycle + 1, value);
+        @(negedge clk_core);
+        sp_valid = 1'b0;
+        sent = core_reset_count == resets;
+        return;
+      end
+      @(negedge clk_core);
+      waited++;
+      if (waited > 1000) fail("sp_ready stayed 0 for 1000 cycles");
+    end
+  endtask
+
+  // Force monitor
+
+  typedef struct {
+    logic [143:0] value;
+    longint strobe_edge;
+    string origin;
+  } force_t;
+
+  force_t force_queue[$];
+  int force_count = 0;
+  int worst_latency = 0;
+  int last_latency = 0;
+  int reset_worst_latency = 0;
+  logic [143:0] last_force = '0;
+
+  function automatic string force_text(input logic [143:0] value);
+    return $sformatf("%06h %06h %06h %06h %06h %06h", value[23:0], value[47:24], value[71:48],
+                     value[95:72], value[119:96], value[143:120]);
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (force_valid === 1'b1 && rst_core_n === 1'b1) begin
+      longint edge_number;
+      longint latency;
+      force_t expected;
+      edge_number = core_cycle + 1;
+      latency = edge_number - fresh_strobe_edge;
+      if (fresh_strobe_edge < 0 || latency > LATENCY_BOUND) begin
+        fail($sformatf("force command %s at edge %0d is %0d cycles after the strobe rise at edge %0d, bound %0d",
+                       force_text(force_cmd), edge_number, latency, fresh_strobe_edge, LATENCY_BOUND));
+      end
+      if (force_queue.size() == 0) fail($sformatf("unexpected force command %s", force_text(force_cmd)));
+      expected = force_queue.pop_front();
+      if (force_cmd !== expected.value) begin
+        fail($sformatf("force command %s, expected %s (%s, strobe rise at edge %0d)",
+                       force_text(force_cmd), force_text(expected.value), expected.origin, expected.strobe_edge));
+      end
+      force_count++;
+      last_latency = int'(latency);
+      if (last_latency > worst_latency) worst_latency = last_latency;
+      if (last_latency > reset_worst_latency) reset_worst_latency = last_latency;
+      last_force = force_cmd;
+      $display("force %0d at edge %0d: %s, latency %0d cycles", force_count, edge_number, force_text(force_cmd), latency);
+    end
+    if (force_queue.size() > 0 && core_cycle + 1 - force_queue[0].strobe_edge > LATENCY_BOUND) begin
+      fail($sformatf("no force command %0d cycles after the strobe rise at edge %0d (%s, expected %s)",
+                     LATENCY_BOUND, force_queue[0].strobe_edge, force_queue[0].origin, force_text(force_queue[0].value)));
+    end
+  end
+
+  function automatic void expect_force(input logic [143:0] value, input longint strobe_edge, input string origin);
+    force_t entry;
+    entry.value = value;
+    entry.strobe_edge = strobe_edge;
+    entry.origin = origin;
+    force_queue.push_back(entry);
+  endfunction
+
+  // Clear what a core reset clears in the bench's own view.
+  function automatic void on_core_reset();
+    force_queue.delete();
+    last_strobe_edge = -1000000;
+    fresh_strobe_edge = -1000000;
+    last_force = '0;
+    last_latency = 0;
+    reset_worst_latency = 0;
+    record_setpoint(core_cycle + 1, '0);
+    for (int i = 0; i < 16; i++) begin
+      head_current[i] = '0;
+      head_start[i] = '0;
+    end
+    for (int h = 0; h < 8; h++) head_sent[h] = 0;
+    head_reached = '0;
+    shadow_core_reset();
+  endfunction
+
+  // Reset drivers
+
+  task automatic wait_time(input real nanoseconds);
+    #(nanoseconds);
+  endtask
+
+  // Assert the chosen resets at a random point inside the current clk_core
+  // cycle and hold each for host_cycles clk_host periods.
+  task automatic reset_pulse(input bit core, input bit host, input int host_cycles, input real host_skew);
+    real length = host_cycles * HOST_PERIOD;
+    wait_time(0.001 * rand_range(1, int'(core_period * 1000.0) - 1));
+    fork
+      if (core) begin
+        rst_core_n = 1'b0;
+        wait_time(length);
+        rst_core_n = 1'b1;
+      end
+      if (host) begin
+        wait_time(host_skew);
+        rst_host_n = 1'b0;
+        wait_time(length);
+        rst_host_n = 1'b1;
+      end
+    join
+  endtask
+
+  // Directed scenario
+
+  // Heads 0 to 2 stand still and carry the identity Jacobian, so every
+  // accepted sample has d_pose = 0 and the force is sat24(rnd12(D e)).
+  logic [31:0] coef_image[512];
+  logic signed [47:0] pose_image[6];
+  logic [31:0] still_target[16];
+  int head_x[8];
+  int head_y[8];
+
+  function automatic int node_address(input int plate, input int row, input int column);
+    return ADDR_MAP + 'h400 * plate + 32 * row + column;
+  endfunction
+
+  function automatic int plate_of(input int x, input int y);
+    return 2 * (y < 0 ? 1 : 0) + (x >= 0 ? 1 : 0);
+  endfunction
+
+  function automatic void build_images();
+    for (int i = 0; i < 512; i++) coef_image[i] = {$urandom} & 32'h0003_FFFF ^ 32'hA500_0000;
+    for (int i = 0; i < 16; i++) begin
+      for (int k = 0; k < 6; k++) coef_image[COEF_H + 6 * i + k] = (i == k) ? 32'h0001_0000 : 32'h0;
+    end
+    for (int j = 0; j < 64; j++) coef_image[COEF_RAMP + j] = 32'h0001_0000;
+    for (int i = COEF_A; i < COEF_D; i++) coef_image[i] = 32'h0;
+    for (int m = 0; m < 6; m++) begin
+      for (int k = 0; k < 6; k++) begin
+        int value = 0;
+        if (k == m) value = 4096 + 640 * m;
+        else if (k == (m + 1) % 6) value = -1500 + 300 * m;
+        else if (k == (m + 3) % 6) value = 777;
+        coef_image[COEF_D + 6 * m + k] = 32'(value);
+      end
+    end
+    pose_image[0] = 48'sh0000_2345_6780;
+    pose_image[1] = -48'sh0000_1234_5670;
+    pose_image[2] = 48'sh0000_0012_3456;
+    pose_image[3] = 48'sh0001_0000_0100;
+    pose_image[4] = -48'sh0000_0765_4321;
+    pose_image[5] = 48'sh0000_0000_ABCD;
+    for (int h = 0; h < 8; h++) begin
+      int plate = h % 4;
+      int u = (h + 1) * (1 << 22) + 4567 * (h + 3) * 16;
+      int v = (2 * h + 1) * (1 << 21) + 3001 * (h + 1) * 16;
+      head_x[h] = (plate % 2 == 1) ? u : u - (1 << 27);
+      head_y[h] = (plate < 2) ? v : v - (1 << 27);
+      coef_image[COEF_OFFSET + 2 * h] = 32'(head_x[h] - int'(pose_image[0] >>> 4));
+      coef_image[COEF_OFFSET + 2 * h + 1] = 32'(head_y[h] - int'(pose_image[1] >>> 4));
+      still_target[2 * h] = 32'h0123_4567 + 32'h0101_0101 * h;
+      still_target[2 * h + 1] = 32'h2345_6789 - 32'h0011_1111 * h;
+    end
+  endfunction
+
+  function automatic logic [143:0] servo_force(input logic [191:0] setpoint);
+    logic [143:0] value;
+    for (int m = 0; m < 6; m++) begin
+      longint acc = 0;
+      for (int k = 0; k < 6; k++) begin
+        longint error = sat(longint'($signed(setpoint[32 * k +: 32])) - longint'(pose_image[k]), 25);
+        longint coefficient = longint'($signed(coef_image[COEF_D + 6 * m + k][17:0]));
+        acc += coefficient * error;
+      end
+      value[24 * m +: 24] = 24'(sat(rnd(acc, 12), 24));
+    end
+    return value;
+  endfunction
+
+  function automatic logic [191:0] random_setpoint();
+    logic [191:0] value;
+    for (int k = 0; k < 6; k++) begin
+      longint offset;
+      case ($urandom_range(0, 9))
+        0: offset = longint'($signed($urandom));
+        1, 2: offset = rand_range(-(1 << 22), 1 << 22);
+        default: offset = rand_range(-(1 << 16), 1 << 16);
+      endcase
+      value[32 * k +: 32] = 32'(longint'(pose_image[k]) + offset);
+    end
+    return value;
+  endfunction
+
+  // The nodes that a head's interpolation reads.
+  function automatic void head_nodes(input int h, output int nodes[4]);
+    int plate = plate_of(head_x[h], head_y[h]);
+    int u = head_x[h] & 32'h07FF_FFFF;
+    int v = head_y[h] & 32'h07FF_FFFF;
+    int column = u >> 22;
+    int row = v >> 22;
+    if (column > 30) column = 30;
+    if (row > 30) row = 30;
+    nodes[0] = node_address(plate, row, column);
+    nodes[1] = node_address(plate, row, column + 1);
+    nodes[2] = node_address(plate, row + 1, column);
+    nodes[3] = node_address(plate, row + 1, column + 1);
+  endfunction
+
+  task automatic load_images();
+    int nodes[4];
+    $display("setup: loading 512 coefficient words and the head map nodes");
+    for (int i = 0; i < 512; i++) begin
+      shadow_track(ADDR_COEF + i);
+      main_write(ADDR_COEF + 16'(i), coef_image[i]);
+    end
+    for (int h = 0; h < 8; h++) begin
+      head_nodes(h, nodes);
+      for (int n = 0; n < 4; n++) begin
+        if (!shadow_known(nodes[n])) shadow_track(nodes[n]);
+        if (!shadow_known(nodes[n])) main_write(16'(nodes[n]), {$urandom} & 32'h00FF_00FF ^ 32'hFFC0_FFC0);
+      end
+    end
+  endtask
+
+  // Map nodes that no head reads: rows 16 to 31 of every plate.
+  function automatic int free_node();
+    return node_address(rand_range(0, 3), rand_range(16, 31), rand_range(0, 31));
+  endfunction
+
+  // Background servo traffic
+
+  bit servo_run = 1'b0;
+  bit servo_parked = 1'b1;
+  bit servo_hold = 1'b0;
+  bit servo_check = 1'b1;
+  int servo_samples = 0;
+  int servo_setups = 0;
+  longint servo_rise = -1000000;
+  logic [31:0] walk_target[16];
+
+  function automatic bit servo_off_known_now();
+    return core_cycle > servo_rise + BUSY_CYCLES || servo_rise < 0;
+  endfunction
+
+  task automatic servo_write(input logic [15:0] address, input logic [31:0] data, input int resets, output bit ok);
+    access_t result;
+    ok = 1'b0;
+    while (core_reset_count == resets) begin
+      host_access(1'b1, address, data, "servo setup", result, ok);
+      if (ok) return;
+      if (!result.aborted && !result.core_reset) fail($sformatf("servo setup write of 0x%04h refused", address));
+    end
+  endtask
+
+  task automatic servo_read(input logic [15:0] address, input logic [31:0] expected, input int resets, input string what);
+    access_t result;
+    bit ok;
+    host_access(1'b0, address, 32'h0, what, result, ok);
+    if (!ok || result.aborted || core_reset_count != resets) return;
+    if (result.rdata !== expected) begin
+      fail($sformatf("%s: read of 0x%04h returned 0x%08h, expected 0x%08h", what, address, result.rdata, expected));
+    end
+  endtask
+
+  task automatic servo_loop();
+    bit first = 1'b1;
+    bit need_setup = 1'b1;
+    int resets = -1;
+    int rotation = 0;
+    logic [31:0] samples_base = '0;
+    bit samples_known = 1'b0;
+    int samples_since = 0;
+    forever begin
+      logic [7:0] mask;
+      logic [31:0] targets[16];
+      logic [191:0] used;
+      longint rise;
+      bit ok;
+      bit with_setpoint;
+      logic [191:0] setpoint;
+      int setpoints;
+
+      servo_parked = 1'b1;
+      while (!servo_run) @(negedge clk_core);
+      servo_parked = 1'b0;
+
+      // Reload pose and enable after every core reset.
+      if (need_setup || resets != core_reset_count) begin
+        while (servo_hold || core_in_reset_tail()) @(negedge clk_core);
+        resets = core_reset_count;
+        for (int k = 0; k < 12 && core_reset_count == resets; k++) begin
+          logic [47:0] pose = pose_image[k / 2];
+          servo_write(ADDR_POSE + 16'(k), (k % 2 == 0) ? pose[31:0] : {16'h0, pose[47:32]}, resets, ok);
+        end
+        if (core_reset_count == resets) servo_write(ADDR_CTRL, 32'h1, resets, ok);
+        if (core_reset_count != resets) continue;
+        need_setup = 1'b0;
+        first = 1'b1;
+        samples_known = 1'b0;
+        servo_setups++;
+        $display("servo: pose loaded and servo enabled (setup %0d)", servo_setups);
+      end
+
+      // One sample interval, with heads 3 to 7 moving and one of them
+      // sometimes silent.
+      mask = 8'hFF;
+      if ($urandom_range(0, 4) == 0) mask[rand_range(3, 7)] = 1'b0;
+      for (int i = 0; i < 16; i++) begin
+        if (i < 6) begin
+          targets[i] = still_target[i];
+        end else begin
+          walk_target[i] = walk_target[i] + 32'(rand_range(-3000, 3000));
+          targets[i] = walk_target[i];
+        end
+      end
+      heads_start(mask, targets, 6);
+      setpoints = rand_range(0, 2);
+      for (int n = 0; n < setpoints && core_reset_count == resets; n++) begin
+        repeat (rand_range(5, 600)) @(negedge clk_core);
+        setpoint_send(random_setpoint(), ok);
+      end
+      while (core_cycle + 1 < servo_rise + SAMPLE_CYCLES && core_reset_count == resets) @(negedge clk_core);
+      repeat (rand_range(0, 150)) @(negedge clk_core);
+      if (core_reset_count != resets) continue;
+      with_setpoint = $urandom_range(0, 3) == 0;
+      setpoint = random_setpoint();
+      strobe(with_setpoint, setpoint, rise);
+      if (core_reset_count != resets) continue;
+      servo_rise = rise;
+      used = setpoint_at(rise);
+      if (first) begin
+        last_force = '0;
+        $display("servo: strobe at edge %0d, first sample after enable, no command expected", rise);
+      end else begin
+        expect_force(servo_force(used), rise, $sformatf("servo sample at edge %0d", rise));
+        servo_samples++;
+        samples_since++;
+        $display("servo: strobe at edge %0d, heads 0x%02h, setpoint %s", rise, mask,
+                 choose(with_setpoint, "at the strobe edge", "held"));
+      end
+
+      // Read back the sample once the engine is quiet.
+      while (core_cycle < rise + QUIET_CYCLES && core_reset_count == resets) @(negedge clk_core);
+      if (core_reset_count != resets || !servo_check) begin
+        first = 1'b0;
+        continue;
+      end
+      begin
+        logic [23:0] valid_bits;
+        for (int h = 0; h < 8; h++) valid_bits[2 * h +: 2] = {2{mask[h]}};
+        servo_read(ADDR_HEADS, {8'h0, valid_bits, mask}, resets, "HEADS after a sample");
+        servo_read(ADDR_STATUS, 32'h0, resets, "STATUS with the servo enabled");
+        servo_read(ADDR_LATENCY, {16'(reset_worst_latency), 16'(last_latency)}, resets, "LATENCY");
+        case (rotation % 4)
+          0: for (int k = 0; k < 6; k++) servo_read(ADDR_SETPOINT + 16'(k), used[32 * k +: 32], resets, "SETPOINT");
+          1: for (int m = 0; m < 6; m++) servo_read(ADDR_FORCE + 16'(m), {{8{last_force[24 * m + 23]}}, last_force[24 * m +: 24]}, resets, "FORCE");
+          2: for (int j = 0; j < 12; j += 3) servo_read(ADDR_STATE + 16'(j), 32'h0, resets, "STATE");
+          default: for (int k = 0; k < 12; k += 5) begin
+            logic [47:0] pose = pose_image[k / 2];
+            servo_read(ADDR_POSE + 16'(k), (k % 2 == 0) ? pose[31:0] : {{16{pose[47]}}, pose[47:32]}, resets, "POSE");
+          end
+        endcase
+        rotation++;
+        if (!first) begin
+          access_t result;
+          host_access(1'b0, ADDR_SAMPLES, 32'h0, "SAMPLES", result, ok);
+          if (ok && core_reset_count == resets) begin
+            if (samples_known && result.rdata - samples_base != 32'(samples_since)) begin
+              fail($sformatf("SAMPLES moved from %0d to %0d over %0d accepted samples", samples_base, result.rdata, samples_since));
+            end
+            samples_base = result.rdata;
+            samples_known = 1'b1;
+            samples_since = 0;
+          end
+        end
+      end
+      first = 1'b0;
+    end
+  endtask
+
+  // Background register traffic
+
+  bit traffic_run = 1'b0;
+  bit traffic_pause = 1'b0;
+  bit traffic_parked = 1'b1;
+  int traffic_count = 0;
+
+  task automatic traffic_loop();
+    forever begin
+      access_t result;
+      bit ok;
+      int choice;
+      int address;
+      logic [31:0] data;
+      int known[$];
+      traffic_parked = 1'b1;
+      while (!traffic_run || traffic_pause) @(negedge clk_host);
+      traffic_parked = 1'b0;
+      choice = $urandom_range(0, 99);
+      data = $urandom;
+      if (choice < 30) begin
+        host_access(1'b0, ADDR_COEF + 16'($urandom_range(0, 511)), 32'h0, "traffic", result, ok);
+      end else if (choice < 50) begin
+        foreach (shadow_value[a]) if (is_map(a) && shadow_known(a)) known.push_back(a);
+        address = known.size() > 0 ? known[$urandom_range(0, known.size() - 1)] : free_node();
+        host_access(1'b0, 16'(address), 32'h0, "traffic", result, ok);
+      end else if (choice < 65) begin
+        address = free_node();
+        shadow_track(address);
+        host_access(1'b1, 16'(address), data, "traffic", result, ok);
+      end else if (choice < 72) begin
+        host_access(1'b0, ADDR_ID, 32'h0, "traffic", result, ok);
+      end else if (choice < 82) begin
+        int registers[5] = '{ADDR_CTRL, ADDR_PIVOT_MIN, ADDR_DROP_LIMIT, ADDR_POSE + 2, ADDR_POSE + 7};
+        host_access(1'b0, 16'(registers[$urandom_range(0, 4)]), 32'h0, "traffic", result, ok);
+      end else if (choice < 87) begin
+        if ($urandom_range(0, 1) == 0) host_access(1'b1, ADDR_PIVOT_MIN, data & 32'h0003_FFFF, "traffic", result, ok);
+        else host_access(1'b1, ADDR_DROP_LIMIT, data, "traffic", result, ok);
+      end else if (choice < 92) begin
+        int invalid[6] = '{'h000B, 'h001C, 'h0026, 'h00FF, 'h1200, 'h3000};
+        bit write = $urandom_range(0, 1) == 1;
+        address = invalid[$urandom_range(0, 5)];
+        if (address == 'h3000) address += int'($urandom_range(0, 'hCFFF));
+        host_access(write, 16'(address), data, "traffic", result, ok);
+      end else if (choice < 96) begin
+        int read_only[5] = '{ADDR_ID, ADDR_STATUS, ADDR_SAMPLES, ADDR_FORCE + 3, ADDR_STATE + 11};
+        host_access(1'b1, 16'(read_only[$urandom_range(0, 4)]), data, "traffic", result, ok);
+      end else begin
+        // Rewrite a coefficient with its own value, so that a write that is
+        // let through while the servo is off changes nothing.
+        address = ADDR_COEF + int'($urandom_range(0, 511));
+        host_access(1'b1, 16'(address), shadow_value[address], "traffic", result, ok);
+      end
+      traffic_count++;
+      repeat ($urandom_range(0, 12)) @(negedge clk_host);
+    end
+  endtask
+
+  // Read every word of the shadow and every register whose value is known.
+  task automatic check_storage(input string what);
+    int addresses[$];
+    access_t result;
+    bit ok;
+    foreach (shadow_value[a]) addresses.push_back(a);
+    $display("%s: reading back %0d words and registers", what, addresses.size());
+    foreach (addresses[i]) begin
+      if (!shadow_known(addresses[i])) continue;
+      main_access(1'b0, 16'(addresses[i]), 32'h0, what, result, ok);
+      if (!ok) fail($sformatf("%s: read of 0x%04h did not complete", what, addresses[i]));
+    end
+  endtask
+
+  // Configuration that an access cut short by the reset may have written is
+  // judged against the shadow, which the reset itself set to reset values.
+  task automatic shadow_read(input logic [15:0] address, input string what);
+    access_t result;
+    bit ok;
+    main_access(1'b0, address, 32'h0, what, result, ok);
+    if (!ok) fail($sformatf("%s: read of 0x%04h did not complete", what, address));
+  endtask
+
+  task automatic check_core_reset_values(input bit full);
+    $display("reset values: checking the register map after a core reset");
+    main_read_expect(ADDR_ID, ID_VALUE, "ID after core reset");
+    shadow_read(ADDR_CTRL, "CTRL after core reset");
+    main_read_expect(ADDR_STATUS, 32'h1, "STATUS after core reset");
+    main_read_expect(ADDR_STICKY, 32'h0, "STICKY after core reset");
+    shadow_read(ADDR_PIVOT_MIN, "PIVOT_MIN after core reset");
+    shadow_read(ADDR_DROP_LIMIT, "DROP_LIMIT after core reset");
+    main_read_expect(ADDR_SAMPLES, 32'h0, "SAMPLES after core reset");
+    main_read_expect(ADDR_DROPS, 32'h0, "DROPS after core reset");
+    main_read_expect(ADDR_IGNORED, 32'h0, "IGNORED after core reset");
+    main_read_expect(ADDR_LATENCY, 32'h0, "LATENCY after core reset");
+    main_read_expect(ADDR_HEADS, 32'h0, "HEADS after core reset");
+    for (int k = 0; k < 12; k += full ? 1 : 5) shadow_read(ADDR_POSE + 16'(k), "POSE after core reset");
+    for (int k = 0; k < 6; k += full ? 1 : 5) main_read_expect(ADDR_SETPOINT + 16'(k), 32'h0, "SETPOINT after core reset");
+    for (int m = 0; m < 6; m += full ? 1 : 5) main_read_expect(ADDR_FORCE + 16'(m), 32'h0, "FORCE after core reset");
+    for (int j = 0; j < 12; j += full ? 1 : 11) main_read_expect(ADDR_STATE + 16'(j), 32'h0, "STATE after core reset");
+  endtask
+
+  task automatic traffic_start();
+    traffic_run = 1'b1;
+    servo_run = 1'b1;
+  endtask
+
+  task automatic traffic_stop();
+    traffic_run = 1'b0;
+    servo_run = 1'b0;
+    while (!traffic_parked || !servo_parked) @(negedge clk_core);
+    repeat (LATENCY_BOUND + 20) @(negedge clk_core);
+  endtask
+
+  task automatic run_samples(input int samples);
+    int target = servo_samples + samples;
+    longint limit = core_cycle + longint'(samples + 3) * (SAMPLE_CYCLES + 1500);
+    while (servo_samples < target) begin
+      @(negedge clk_core);
+      if (core_cycle > limit) fail($sformatf("servo traffic made %0d of %0d samples", samples - (target - servo_samples), samples));
+    end
+  endtask
+
+  // The first access after a reset ends, presented at the release itself.
+  task automatic first_access_after(input bit core, input bit host, input int address, input string what);
+    access_t result;
+    bit ok;
+    longint late = 0;
+    if (host) @(negedge rst_host_n);
+    else @(negedge rst_core_n);
+    traffic_pause = 1'b1;
+    main_wants_port = 1'b1;
+    if (host) @(posedge rst_host_n);
+    else @(posedge rst_core_n);
+    while (host_lock) begin
+      @(negedge clk_host);
+      late++;
+    end
+    host_lock = 1'b1;
+    host_do(1'b0, 16'(address), 32'h0, result);
+    ok = judge(1'b0, address, 32'h0, result, 1'b0, what);
+    host_release();
+    main_wants_port = 1'b0;
+    if (core && late == 0 && !result.err) fail($sformatf("%s: read presented at the release of rst_core_n ended without reg_err", what));
+    if (host && !core && (!ok || result.err)) fail($sformatf("%s: first read after the host reset did not return its data", what));
+    $display("%s: read of 0x%04h presented %0d clk_host cycles after the release, %s, 0x%08h", what, address, late,
+             choose(result.err, "reg_err", "data"), result.rdata);
+  endtask
+
+  function automatic string reset_name(input bit core, input bit host);
+    if (core && host) return "core and host";
+    return choose(core, "core", "host");
+  endfunction
+
+  // Reset in the middle of servo and register traffic.
+  task automatic reset_mid_traffic(input bit core, input bit host, input int host_cycles);
+    int address = ADDR_COEF + rand_range(0, 511);
+    $display("phase: %s reset in mid-traffic, %0d clk_host cycles", reset_name(core, host), host_cycles);
+    traffic_start();
+    run_samples(2);
+    repeat (rand_range(10, SAMPLE_CYCLES)) @(negedge clk_core);
+    servo_hold = 1'b1;
+    fork
+      reset_pulse(core, host, host_cycles, 0.0);
+      first_access_after(core, host, address, "first read after the reset");
+    join
+    while (!traffic_parked) @(negedge clk_host);
+    if (core) check_core_reset_values(1'b1);
+    traffic_pause = 1'b0;
+    servo_hold = 1'b0;
+    run_samples(3);
+    traffic_stop();
+  endtask
+
+  // Minimum-length resets from a random state of the traffic.
+  task automatic reset_minimum(input bit core, input bit host, input int count);
+    $display("phase: %0d minimum-length %s resets from a random state", count, reset_name(core, host));
+    traffic_start();
+    for (int n = 0; n < count; n++) begin
+      real skew = 0.0;
+      int length = RESET_MIN_HOST_CYCLES;
+      repeat (rand_range(50, 2 * SAMPLE_CYCLES)) @(negedge clk_core);
+      servo_hold = 1'b1;
+      // Some of the paired resets start apart, each still at the minimum.
+      if (core && host && n % 2 == 1) skew = 0.001 * rand_range(1, int'(3.0 * HOST_PERIOD * 1000.0));
+      fork
+        reset_pulse(core, host, length, skew);
+        first_access_after(core, host, ADDR_COEF + rand_range(0, 511), $sformatf("minimum reset %0d", n));
+      join
+      while (!traffic_parked) @(negedge clk_host);
+      if (core) check_core_reset_values(n == 0);
+      traffic_pause = 1'b0;
+      servo_hold = 1'b0;
+      run_samples(1);
+    end
+    run_samples(1);
+    traffic_stop();
+  endtask
+
+  // A reset asserted at every clk_core cycle of one register access, write
+  // and read, then the word, its neighbours and a first access checked.
+  task automatic reset_sweep(input bit core, input bit host);
+    access_t result;
+    bit ok;
+    int span;
+    int address;
+    int cut_short = 0;
+    int completed = 0;
+    address = free_node();
+    shadow_track(address);
+    main_access(1'b1, 16'(address), 32'h1234_5678, "sweep set-up", result, ok);
+    main_access(1'b0, 16'(address), 32'h0, "sweep set-up", result, ok);
+    span = int'(result.host_cycles * HOST_PERIOD / core_period) + 4;
+    $display("phase: %s reset at each of %0d clk_core cycles of a map access (one access takes %0d clk_host cycles)",
+             reset_name(core, host), span, result.host_cycles);
+    for (int offset = 0; offset < span; offset++) begin
+      for (int write = 1; write >= 0; write--) begin
+        int plate = rand_range(0, 3);
+        int row = rand_range(16, 30);
+        int column = rand_range(1, 30);
+        int target = node_address(plate, row, column);
+        int neighbours[4] = '{target - 1, target + 1, node_address(plate, row ^ 1, column), node_address(plate, row + 1, column)};
+        logic [31:0] data = $urandom;
+        foreach (neighbours[i]) begin
+          if (!shadow_known(neighbours[i])) begin
+            shadow_track(neighbours[i]);
+            main_access(1'b1, 16'(neighbours[i]), $urandom, "sweep neighbour", result, ok);
+          end
+        end
+        if (!shadow_known(target)) begin
+          shadow_track(target);
+          main_access(1'b1, 16'(target), $urandom, "sweep word", result, ok);
+        end
+        main_wants_port = 1'b1;
+        host_acquire(1'b1);
+        @(negedge clk_host);
+        fork
+          begin
+            host_do(write[0], 16'(target), data, result);
+            ok = judge(write[0], target, data, result, 1'b0, $sformatf("sweep offset %0d", offset));
+          end
+          begin
+            repeat (offset) @(negedge clk_core);
+            reset_pulse(core, host, RESET_MIN_HOST_CYCLES, 0.0);
+          end
+        join
+        if (result.aborted || result.err) cut_short++;
+        else completed++;
+
+        // Present a read of a neighbour as soon as the port is free, which
+        // is the release itself when the reset dropped the access.
+        host_do(1'b0, 16'(neighbours[0]), 32'h0, result);
+        ok = judge(1'b0, neighbours[0], 32'h0, result, 1'b0, $sformatf("sweep offset %0d, read at the release", offset));
+        if (host && !core && !ok) fail($sformatf("sweep offset %0d: read at the release of the host reset failed", offset));
+        host_release();
+        main_wants_port = 1'b0;
+        while (core_in_reset_tail()) @(negedge clk_core);
+        main_access(1'b0, 16'(target), 32'h0, $sformatf("sweep offset %0d, written word", offset), result, ok);
+        foreach (neighbours[i]) begin
+          main_access(1'b0, 16'(neighbours[i]), 32'h0, $sformatf("sweep offset %0d, neighbour", offset), result, ok);
+        end
+      end
+    end
+    $display("sweep: %0d accesses cut short by the reset, %0d completed", cut_short, completed);
+  endtask
+
+  // First access presented at the release of a minimum reset, swept over the
+  // phase of the release against clk_host.
+  task automatic reset_release_access(input bit core, input bit host, input int count);
+    $display("phase: access presented at the release of %0d %s resets", count, reset_name(core, host));
+    for (int n = 0; n < count; n++) begin
+      int address = (n % 2 == 0) ? ADDR_COEF + rand_range(0, 511) : ADDR_ID;
+      fork
+        reset_pulse(core, host, RESET_MIN_HOST_CYCLES, 0.0);
+        first_access_after(core, host, address, $sformatf("release %0d", n));
+      join
+      traffic_pause = 1'b0;
+      repeat (rand_range(0, 3)) @(negedge clk_core);
+    end
+  endtask
+
+  // An access presented while the core domain is held in reset.
+  task automatic access_in_core_reset(input bit host_too);
+    access_t result;
+    bit ok;
+    int target = free_node();
+    logic [31:0] original;
+    $display("phase: register accesses while the core domain is in reset%s", choose(host_too, " (host released first)", ""));
+    if (!shadow_known(target)) begin
+      shadow_track(target);
+      main_access(1'b1, 16'(target), 32'h5A5A_0F0F, "in-reset set-up", result, ok);
+    end
+    original = shadow_value[target];
+    main_wants_port = 1'b1;
+    rst_core_n = 1'b0;
+    if (host_too) rst_host_n = 1'b0;
+    repeat (RESET_MIN_HOST_CYCLES) @(negedge clk_host);
+    if (host_too) rst_host_n = 1'b1;
+    repeat (3) @(negedge clk_host);
+    host_acquire(1'b1);
+    host_do(1'b0, ADDR_ID, 32'h0, result);
+    if (!result.err || result.rdata !== 32'h0) fail($sformatf("read of ID during core reset ended with reg_err %0d, reg_rdata 0x%08h", result.err, result.rdata));
+    host_do(1'b1, 16'(target), 32'hDEAD_BEEF, result);
+    if (!result.err) fail("map write during core reset ended without reg_err");
+    host_do(1'b0, 16'(target), 32'h0, result);
+    if (!result.err) fail("map read during core reset ended without reg_err");
+    if (rst_core_n !== 1'b0) fail("core reset ended during the check");
+    host_release();
+    main_wants_port = 1'b0;
+    wait_time(0.001 * rand_range(1, 20000));
+    rst_core_n = 1'b1;
+    while (core_in_reset_tail()) @(negedge clk_core);
+    main_read_expect(16'(target), original, "map word written during core reset");
+  endtask
+
+  // Host reset while a host read waits for an SRAM that the engine uses,
+  // then a read presented at the release.
+  task automatic host_reset_waiting(input int count);
+    access_t result;
+    bit ok;
+    $display("phase: host reset while an access waits for a busy SRAM, %0d cases", count);
+    traffic_run = 1'b0;
+    servo_run = 1'b1;
+    while (!traffic_parked) @(negedge clk_host);
+    for (int n = 0; n < count; n++) begin
+      longint seen = last_strobe_edge;
+      int delay = n * 83 % 700;
+      int address = (n % 3 == 2) ? node_address(rand_range(0, 3), rand_range(0, 9), rand_range(0, 9)) : ADDR_COEF + rand_range(0, 'h1E3);
+      int other = ADDR_COEF + rand_range(0, 511);
+      while (last_strobe_edge == seen || last_strobe_edge < 0) @(negedge clk_core);
+      while (core_cycle < last_strobe_edge + delay) @(negedge clk_core);
+      main_wants_port = 1'b1;
+      host_acquire(1'b1);
+      @(negedge clk_host);
+      fork
+        begin
+          host_do(1'b0, 16'(address), 32'h0, result);
+          ok = judge(1'b0, address, 32'h0, result, 1'b0, "waiting read");
+        end
+        begin
+          repeat (rand_range(2, 5)) @(negedge clk_host);
+          reset_pulse(1'b0, 1'b1, RESET_MIN_HOST_CYCLES, 0.0);
+        end
+      join
+      host_release();
+      main_wants_port = 1'b0;
+      $display("waiting read %0d: 0x%04h at strobe + %0d, %s", n, address, delay,
+               choose(result.aborted, "dropped by the reset", "completed before the reset"));
+      if (rst_host_n !== 1'b1) @(posedge rst_host_n);
+      host_acquire(1'b1);
+      host_do(1'b0, 16'(other), 32'h0, result);
+      ok = judge(1'b0, other, 32'h0, result, 1'b0, $sformatf("read presented at the release after waiting read %0d", n));
+      host_release();
+      if (!ok) fail($sformatf("read presented at the release after waiting read %0d did not return its data", n));
+    end
+    servo_run = 1'b0;
+    while (!servo_parked) @(negedge clk_core);
+    repeat (LATENCY_BOUND + 20) @(negedge clk_core);
+  endtask
+
+  // Show that host reads wait for the engine while samples run.
+  task automatic measure_busy_reads();
+    access_t result;
+    bit ok;
+    int idle;
+    int longest = 0;
+    main_access(1'b0, ADDR_COEF, 32'h0, "idle read", result, ok);
+    idle = int'(result.host_cycles);
+    servo_run = 1'b1;
+    for (int n = 0; n < 6; n++) begin
+      longint seen = last_strobe_edge;
+      while (last_strobe_edge == seen || last_strobe_edge < 0) @(negedge clk_core);
+      while (core_cycle < last_strobe_edge + n * 70) @(negedge clk_core);
+      main_access(1'b0, ADDR_COEF + 16'(rand_range(0, 95)), 32'h0, "busy read", result, ok);
+      if (result.host_cycles > longest) longest = int'(result.host_cycles);
+    end
+    servo_run = 1'b0;
+    while (!servo_parked) @(negedge clk_core);
+    $display("coefficient reads during samples took up to %0d clk_host cycles, %0d when idle", longest, idle);
+  endtask
+
+  // Vector-driven runs
+
+  string tokens[$];
+
+  function automatic void split_line(input string line);
+    string token = "";
+    tokens.delete();
+    for (int i = 0; i < line.len(); i++) begin
+      byte c = line[i];
+      if (c == " " || c == "\t" || c == "\n" || c == "\r") begin
+        if (token.len() > 0) tokens.push_back(token);
+        token = "";
+      end else begin
+        token = $sformatf("%s%c", token, c);
+      end
+    end
+    if (token.len() > 0) tokens.push_back(token);
+  endfunction
+
+  function automatic logic [63:0] parse_hex(input string text, input string where);
+    logic [63:0] value = '0;
+    if (text.len() == 0 || text.len() > 16) fail($sformatf("%s: bad hex field '%s'", where, text));
+    for (int i = 0; i < text.len(); i++) begin
+      byte c = text[i];
+      logic [3:0] digit;
+      if (c >= "0" && c <= "9") digit = 4'(c - "0");
+      else if (c >= "a" && c <= "f") digit = 4'(c - "a" + 10);
+      else if (c >= "A" && c <= "F") digit = 4'(c - "A" + 10);
+      else fail($sformatf("%s: bad hex field '%s'", where, text));
+      value = {value[59:0], digit};
+    end
+    return value;
+  endfunction
+
+  function automatic int parse_decimal(input string text, input string where);
+    int value = 0;
+    if (text.len() == 0) fail($sformatf("%s: bad decimal field", where));
+    for (int i = 0; i < text.len(); i++) begin
+      byte c = text[i];
+      if (c < "0" || c > "9") fail($sformatf("%s: bad decimal field '%s'", where, text));
+      value = value * 10 + int'(c - "0");
+    end
+    return value;
+  endfunction
+
+  task automatic run_vectors(input string path);
+    int file;
+    string line;
+    int line_number = 0;
+    int strobes = 0;
+    bit ended = 1'b0;
+    file = $fopen(path, "r");
+    if (file == 0) fail($sformatf("cannot open %s", path));
+    $display("vectors: %s", path);
+    while (!ended && $fgets(line, file) != 0) begin
+      string where;
+      string command;
+      access_t result;
+      line_number++;
+      where = $sformatf("%s line %0d", path, line_number);
+      split_line(line);
+      if (tokens.size() == 0) continue;
+      if (tokens[0].len() > 0 && tokens[0][0] == "#") continue;
+      command = tokens[0];
+      case (command)
+        "hw", "hwe", "hr", "hre", "hrm": begin
+          int fields = (command == "hre") ? 2 : (command == "hrm") ? 4 : 3;
+          logic [15:0] address;
+          logic [31:0] data = '0;
+          logic [31:0] mask = '1;
+          bit write = command == "hw" || command == "hwe";
+          bit refused = command == "hwe" || command == "hre";
+          if (tokens.size() != fields) fail($sformatf("%s: %s takes %0d fields", where, command, fields - 1));
+          address = 16'(parse_hex(tokens[1], where));
+          if (fields > 2) data = 32'(parse_hex(tokens[2], where));
+          if (fields > 3) mask = 32'(parse_hex(tokens[3], where));
+          host_acquire(1'b1);
+          @(negedge clk_host);
+          host_do(write, address, data, result);
+          host_release();
+          if (result.err !== refused) begin
+            fail($sformatf("%s: %s 0x%04h ended with reg_err %0d, expected %0d", where, command, address, result.err, refused));
+          end
+          if (!write && !refused && (result.rdata & mask) !== data) begin
+            fail($sformatf("%s: read of 0x%04h returned 0x%08h, expected 0x%08h under mask 0x%08h",
+                           where, address, result.rdata, data, mask));
+          end
+          if (refused && result.rdata !== 32'h0) fail($sformatf("%s: reg_rdata 0x%08h with reg_err", where, result.rdata));
+        end
+        "heads": begin
+          logic [31:0] targets[16];
+          logic [7:0] mask;
+          if (tokens.size() != 18) fail($sformatf("%s: heads takes 17 fields", where));
+          mask = 8'(parse_hex(tokens[1], where));
+          for (int i = 0; i < 16; i++) targets[i] = 32'(parse_hex(tokens[2 + i], where));
+          heads_start(mask, targets, 6);
+        end
+        "sp": begin
+          logic [191:0] value;
+          bit sent;
+          if (tokens.size() != 7) fail($sformatf("%s: sp takes 6 fields", where));
+          for (int k = 0; k < 6; k++) value[32 * k +: 32] = 32'(parse_hex(tokens[1 + k], where));
+          setpoint_send(value, sent);
+        end
+        "strobe": begin
+          longint rise;
+          strobe(1'b0, '0, rise);
+          strobes++;
+          $display("strobe %0d at edge %0d (%s)", strobes, rise, where);
+        end
+        "force": begin
+          logic [143:0] value;
+          if (tokens.size() != 7) fail($sformatf("%s: force takes 6 fields", where));
+          for (int m = 0; m < 6; m++) value[24 * m +: 24] = 24'(parse_hex(tokens[1 + m], where));
+          expect_force(value, last_strobe_edge, where);
+        end
+        "wait": begin
+          if (tokens.size() != 2) fail($sformatf("%s: wait takes 1 field", where));
+          repeat (parse_decimal(tokens[1], where)) @(negedge clk_core);
+        end
+        "end": begin
+          ended = 1'b1;
+        end
+        default: fail($sformatf("%s: unknown command '%s'", where, command));
+      endcase
+    end
+    $fclose(file);
+    if (!ended) fail($sformatf("%s has no end command", path));
+    while (core_cycle <= last_strobe_edge + LATENCY_BOUND + 8) @(negedge clk_core);
+    if (force_queue.size() != 0) fail($sformatf("%0d expected force commands did not arrive", force_queue.size()));
+    $display("vectors: %0d lines, %0d strobes, %0d force commands, %0d register accesses, worst latency %0d cycles",
+             line_number, strobes, force_count, host_accesses, worst_latency);
+  endtask
+
+  // Runs
+
+  task automatic initial_reset();
+    wait_time(1.0);
+    rst_core_n = 1'b0;
+    rst_host_n = 1'b0;
+    repeat (3) @(negedge clk_host);
+    edge_checks_armed = 1'b1;
+    repeat (17) @(negedge clk_host);
+    wait_time(0.001 * rand_range(1, 20000));
+    rst_host_n = 1'b1;
+    wait_time(0.001 * rand_range(1, 20000));
+    rst_core_n = 1'b1;
+    repeat (6) @(negedge clk_host);
+  endtask
+
+  task automatic directed_setup();
+    build_images();
+    for (int i = 0; i < 16; i++) walk_target[i] = still_target[i];
+    shadow_set(ADDR_ID, ID_VALUE);
+    check_core_reset_values(1'b1);
+    load_images();
+    check_storage("setup read-back");
+  endtask
+
+  task automatic pass();
+    if (force_queue.size() != 0) fail($sformatf("%0d expected force commands did not arrive", force_queue.size()));
+    $display("summary: %0d force commands, %0d register accesses, %0d head words, %0d core resets, %0d host resets, worst latency %0d cycles",
+             force_count, host_accesses, head_words, core_reset_count, host_reset_count, worst_latency);
+    finished = 1'b1;
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  initial begin
+    for (int i = 0; i < 16; i++) begin
+      head_current[i] = '0;
+      head_start[i] = '0;
+      head_target[i] = '0;
+    end
+    for (int h = 0; h < 8; h++) begin
+      head_steps[h] = 1;
+      head_sent[h] = 0;
+    end
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($urandom(seed));
+    host_phase = 0.001 * rand_range(0, int'(HOST_PERIOD * 1000.0) - 1);
+    $display("run %s, seed %0d, clk_core %0.3f ns, clk_host %0.3f ns, clk_host phase %0.3f ns",
+             test_name, seed, core_period, HOST_PERIOD, host_phase);
+    fork
+      forever #(core_period / 2.0) clk_core = ~clk_core;
+      begin
+        #(host_phase);
+        forever #(HOST_PERIOD / 2.0) clk_host = ~clk_host;
+      end
+      begin
+        #(WATCHDOG_NS);
+        fail($sformatf("watchdog after %0.0f ns", WATCHDOG_NS));
+      end
+    join_none
+    fork
+      servo_loop();
+      traffic_loop();
+    join_none
+
+    initial_reset();
+    case (test_name)
+      "workload", "registers", "review": begin
+        string path;
+        path = {"tests/cases/", test_name, ".vec"};
+        void'($value$plusargs("vectors=%s", path));
+        run_vectors(path);
+        if (test_name == "workload") begin
+          if (force_count == 0) fail("the workload gave no force command, so no latency figure");
+          $display("FIGURE latency_cycles %0d", worst_latency);
+        end
+      end
+      "reset_core": begin
+        directed_setup();
+        reset_mid_traffic(1'b1, 1'b0, rand_range(RESET_MIN_HOST_CYCLES, 30));
+        reset_minimum(1'b1, 1'b0, 3);
+        reset_release_access(1'b1, 1'b0, 6);
+        access_in_core_reset(1'b0);
+        reset_sweep(1'b1, 1'b0);
+        check_storage("final read-back");
+        traffic_start();
+        run_samples(2);
+        traffic_stop();
+      end
+      "reset_host": begin
+        directed_setup();
+        reset_mid_traffic(1'b0, 1'b1, rand_range(RESET_MIN_HOST_CYCLES, 30));
+        reset_minimum(1'b0, 1'b1, 3);
+        reset_release_access(1'b0, 1'b1, 6);
+        measure_busy_reads();
+        host_reset_waiting(8);
+        reset_sweep(1'b0, 1'b1);
+        check_storage("final read-back");
+        traffic_start();
+        run_samples(2);
+        traffic_stop();
+      end
+      "reset_both": begin
+        directed_setup();
+        reset_mid_traffic(1'b1, 1'b1, rand_range(RESET_MIN_HOST_CYCLES, 30));
+        reset_minimum(1'b1, 1'b1, 4);
+        reset_release_access(1'b1, 1'b1, 6);
+        access_in_core_reset(1'b1);
+        reset_sweep(1'b1, 1'b1);
+        check_storage("final read-back");
+        traffic_start();
+        run_samples(2);
+        traffic_stop();
+      end
+      default: fail($sformatf("unknown test '%s'", test_name));
+    endcase
+    pass();
+  end
+
+endmodule
