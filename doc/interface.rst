@@ -173,8 +173,9 @@ An access that ends with ``reg_err`` changes nothing, with one exception:
 a write that a core reset cuts short after the word was issued to its SRAM
 ends with ``reg_err`` and leaves either the old or the new word.
 ``reg_rdata`` is 0 with ``reg_err``. An access presented in the first two
-clk_host cycles after ``rst_core_n`` rises also ends with ``reg_err``,
-because the release has not yet reached clk_host.
+clk_host cycles after ``rst_core_n`` rises can end with ``reg_err`` or
+complete normally, because the release reaches clk_host through
+synchronizers.
 
 Address map
 ~~~~~~~~~~~
