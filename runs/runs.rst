@@ -1,0 +1,43 @@
+Runs
+====
+
+Each row is one run of the flow. Slack is at the slow corner in functional
+mode (hold: at the slow corner before hold repair), and area is the cell
+area without macros. A dash means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - Logic cells
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - synth-1
+     - LANES 4, first engine
+     - synthesis
+     - 88,716
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,383,700
+     - synth-1.rst
+   * - place-1
+     - LANES 4, engine rework
+     - placement
+     - 65,337
+     - -15.813
+     - -22,392
+     - -0.602
+     - 0
+     - 
+     - 1,204,983
+     - place-1.rst
