@@ -505,3 +505,52 @@ Bits above a field's width are ignored. Words 0x1E4 to 0x1EF are unused.
 
 The engine has priority on every macro. A host access waits for a free
 cycle of its macro, at most one sample.
+
+Sizes and budgets
+-----------------
+
+Latency schedule
+~~~~~~~~~~~~~~~~
+
+The engine schedules the lanes statically. The strobe-to-command latency
+measured by the testbench is 404 cycles with four lanes and 462 with three,
+against bounds of 480 and 600. The accumulators per lane,
+ceil((27 + LANES) / LANES), are 10 at three lanes and 8 at four, enough for
+the 21 sums of N, the 6 of b and one product in flight per lane.
+
+LANES is set to 3. It is the value whose cell count comes nearest the
+planned 31,000 (run synth-1 in the run records), and its latency still meets
+the 480-cycle goal.
+
+Outline
+~~~~~~~
+
+Utilization is (cell area + macro area) / core area, counted after scan
+replacement as the flow's CORE_UTILIZATION does. The nine macros take
+9 x 416.64 x 191.34 um = 0.717 mm2. The core is sized for 56% and an aspect
+ratio of 1.4:1 (landscape), so its width is sqrt(1.4 A / 0.56) for a total
+area A of cells and macros. The floorplan script computes this from the
+synthesized netlist, so the outline follows the logic. The plan's
+1,880 x 1,340 um assumed 0.6 to 0.77 mm2 of cells. The block as built is
+larger (see the run records), and the outline with it.
+
+Plate channels
+~~~~~~~~~~~~~~
+
+Each plate's two macros face a 90 um channel. The pair's wrapper registers
+(address, enables, two capture registers, about 100 flip-flops with their
+tie cells), one hold buffer for each of about 45 input pins, and the clock
+buffers need about 15,500 um2. A 60 um channel beside a 416.64 um macro
+offers 25,000 um2 of rows, 62% full before routing space. At 90 um the same
+cells fill about 41%, which leaves the pin edges free for routing.
+
+SRAM pins
+~~~~~~~~~
+
+At the slow corner the macro's clock-to-output is 6.45 ns. With the 8.62 ns
+period and 0.26 ns of uncertainty, 1.9 ns remain for the wire and the setup
+of the capture register, which therefore sits beside the macro with no logic
+between. The address hold time is 0.85 ns at the slow corner. The macro
+clock is placed about 0.4 ns ahead of its wrapper registers, so that one
+delay cell a pin closes hold while setup of the input registers keeps
+several nanoseconds of slack.
