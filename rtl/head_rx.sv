@@ -15,7 +15,7 @@ module head_rx (
 );
 
   logic        word_valid;
-  logic [2:0]  word_tag;
+  logic [7:0]  word_select;
   logic [63:0] word_data;
   logic        strobe_sample;
   logic        strobe_previous;
@@ -39,8 +39,9 @@ module head_rx (
     end
   end
 
+  // Decode the tag at the pin, because the select fans out to every count
   always_ff @(posedge clk) begin
-    word_tag <= head_tag;
+    word_select <= 8'd1 << head_tag;
     word_data <= head_data;
   end
 
@@ -60,7 +61,13 @@ module head_rx (
     logic [7:0]  upper_next;
 
     assign phase = word_data[32*axis +: 32];
-    assign current = count[2*word_tag + axis];
+
+    always_comb begin
+      current = '0;
+      for (int head = 0; head < 8; head++) begin
+        current = current | (word_select[head] ? count[2*head + axis] : 40'd0);
+      end
+    end
 
     // Find the sign and the borrow of phase - current[31:0]
     assign below = phase[30:0] < current[30:0];
@@ -75,7 +82,7 @@ module head_rx (
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           count[2*head + axis] <= '0;
-        end else if (word_valid && word_tag == head) begin
+        end else if (word_valid && word_select[head]) begin
           count[2*head + axis] <= {upper_next, phase};
         end
       end
@@ -98,7 +105,7 @@ module head_rx (
   end
 
   // Track heads seen since the last rise
-  assign word_head = word_valid ? 8'd1 << word_tag : 8'd0;
+  assign word_head = word_valid ? word_select : 8'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -31,7 +31,10 @@ module mac_lane #(
   output logic [3:0]  result_index,
   output logic [24:0] result_data,
   output logic [40:0] result_wide,
-  output logic        write_saturated
+  output logic        write_saturated,
+  output logic        ahead_valid,
+  output logic [3:0]  ahead_target,
+  output logic [3:0]  ahead_index
 );
 
   localparam logic [2:0] B_CONST = 3'd0;
@@ -42,11 +45,11 @@ module mac_lane #(
   // control pipeline, one slot per stage
   logic       valid_s [1:5];
   logic       wb_s    [1:5];
-  logic       pshift_s[1:3];
+  logic       pshift_s[1:2];
   logic       negate_reg;
   logic       clear_s [1:3];
   logic [3:0] acc_s   [1:3];
-  logic [2:0] rshift_s[1:4];
+  logic [2:0] rshift_s[1:3];
   logic [5:0] dest_s  [1:5];
   logic       rf_s    [1:5];
   logic [3:0] tgt_s   [1:5];
@@ -80,12 +83,12 @@ module mac_lane #(
     tgt_s[1]    <= op_target;
     tidx_s[1]   <= op_target_index;
     check_s[1]  <= op_check;
+    pshift_s[2] <= pshift_s[1];
     for (int k = 2; k <= 3; k++) begin
-      pshift_s[k] <= pshift_s[k-1];
       clear_s[k]  <= clear_s[k-1];
       acc_s[k]    <= acc_s[k-1];
     end
-    for (int k = 2; k <= 4; k++) begin
+    for (int k = 2; k <= 3; k++) begin
       rshift_s[k] <= rshift_s[k-1];
     end
     for (int k = 2; k <= 5; k++) begin
@@ -205,32 +208,43 @@ module mac_lane #(
     part_carry <= level5[1];
   end
 
-  // multiply, second stage: add sum and carry
+  // multiply, second stage: add sum and carry, and align the product
   logic [42:0] product;
+  logic [47:0] addend;
+
+  assign product = part_sum + part_carry;
 
   always_ff @(posedge clk) begin
-    product <= part_sum + part_carry;
+    addend <= pshift_s[2] ? {product[40:0], 7'd0} : {{5{product[42]}}, product};
   end
 
   // accumulate
-  logic [47:0] addend;
   logic [47:0] acc_base;
   logic [47:0] acc_sum;
   logic [47:0] acc_last;
   logic [47:0] acc_bank [ACCS];
   logic [ACCS-1:0] acc_clk;
 
-  assign addend = pshift_s[3] ? {product[40:0], 7'd0} : {{5{product[42]}}, product};
+  // Read the accumulator a stage ahead, so that the 48-bit add starts from a
+  // flip-flop. A sum written at the same edge is forwarded.
+  logic [47:0] acc_read;
 
   always_comb begin
-    acc_base = 48'd0;
+    acc_read = 48'd0;
     for (int k = 0; k < ACCS; k++) begin
-      if (acc_s[3] == 4'(k)) begin
-        acc_base = acc_bank[k];
+      if (acc_s[2] == 4'(k)) begin
+        acc_read = acc_bank[k];
       end
     end
-    if (clear_s[3]) begin
-      acc_base = 48'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear_s[2]) begin
+      acc_base <= 48'd0;
+    end else if (valid_s[3] && acc_s[3] == acc_s[2]) begin
+      acc_base <= acc_sum;
+    end else begin
+      acc_base <= acc_read;
     end
   end
 
@@ -258,37 +272,50 @@ module mac_lane #(
     acc_last <= acc_sum;
   end
 
-  // round, first stage: drop all but one fraction bit
+  // round and saturate
+  // The shift is decoded one stage ahead. Overflow is found from the
+  // shifted value itself, beside the increment, so that the saturation does
+  // not wait for the carry.
+  logic [6:0]  shift_select;
   logic [40:0] half_shifted;
-
-  always_ff @(posedge clk) begin
-    case (rshift_s[4])
-      3'd0:    half_shifted <= 41'($signed(acc_last) >>> 7);
-      3'd1:    half_shifted <= 41'($signed(acc_last) >>> 9);
-      3'd2:    half_shifted <= 41'($signed(acc_last) >>> 11);
-      3'd3:    half_shifted <= 41'($signed(acc_last) >>> 15);
-      3'd4:    half_shifted <= 41'($signed(acc_last) >>> 17);
-      3'd5:    half_shifted <= 41'($signed(acc_last) >>> 19);
-      default: half_shifted <= 41'($signed(acc_last) >>> 21);
-    endcase
-  end
-
-  // round, second stage: add the half and saturate
+  logic [39:0] truncated;
+  logic        round_bit;
+  logic        fits;
+  logic        overflow_next;
   logic [40:0] rounded;
   logic [24:0] saturated;
   logic        overflow;
 
-  assign rounded = 41'(($signed({half_shifted[40], half_shifted}) + 42'sd1) >>> 1);
-
-  assign overflow = rounded[40:24] != {17{rounded[24]}};
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 7; k++) begin
+      shift_select[k] <= rshift_s[3] == 3'(k) || (k == 6 && rshift_s[3] == 3'd7);
+    end
+  end
 
   always_comb begin
-    if (!overflow) begin
-      saturated = rounded[24:0];
-    end else if (rounded[40]) begin
-      saturated = 25'h1000000;
+    half_shifted = 41'd0;
+    for (int k = 0; k < 7; k++) begin
+      if (shift_select[k]) begin
+        half_shifted = half_shifted | 41'($signed(acc_last) >>> ((k == 0) ? 7 : (k == 1) ? 9 : (k == 2) ? 11
+                                                                  : (k == 3) ? 15 : (k == 4) ? 17 : (k == 5) ? 19 : 21));
+      end
+    end
+  end
+
+  assign truncated     = half_shifted[40:1];
+  assign round_bit     = half_shifted[0];
+  assign fits          = truncated[39:24] == {16{truncated[24]}};
+  assign overflow_next = round_bit ? (!fits || truncated == 40'h0000ffffff) && truncated != 40'hfffeffffff : !fits;
+
+  always_ff @(posedge clk) begin
+    rounded  <= 41'($signed(truncated)) + 41'(round_bit);
+    overflow <= overflow_next;
+    if (!overflow_next) begin
+      saturated <= truncated[24:0] + 25'(round_bit);
+    end else if (truncated[39]) begin
+      saturated <= 25'h1000000;
     end else begin
-      saturated = 25'h0ffffff;
+      saturated <= 25'h0ffffff;
     end
   end
 
@@ -308,5 +335,10 @@ module mac_lane #(
   assign result_index  = tidx_s[5];
   assign result_data   = saturated;
   assign result_wide   = rounded;
+
+  // the same result one cycle ahead, from the control pipeline
+  assign ahead_valid  = valid_s[4] && wb_s[4];
+  assign ahead_target = tgt_s[4];
+  assign ahead_index  = tidx_s[4];
 
 endmodule

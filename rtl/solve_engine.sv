@@ -49,6 +49,7 @@ module solve_engine #(parameter int LANES = 4) (
   localparam int ACCS = (27 + 2 * LANES - 1) / LANES;
 
   localparam logic [3:0] TARGET_RSQRT = 4'd1;
+  localparam logic [3:0] TARGET_POSE  = 4'd2;
   localparam logic [3:0] TARGET_FORCE = 4'd6;
 
   // sequencer to lanes
@@ -82,6 +83,9 @@ module solve_engine #(parameter int LANES = 4) (
   logic [25*LANES-1:0] lane_data;
   logic [41*LANES-1:0] lane_wide;
   logic [LANES-1:0]    lane_saturated;
+  logic [LANES-1:0]    lane_ahead_valid;
+  logic [4*LANES-1:0]  lane_ahead_target;
+  logic [4*LANES-1:0]  lane_ahead_index;
 
   // state bank and sequencer handshakes
   logic        sample_start;
@@ -92,6 +96,9 @@ module solve_engine #(parameter int LANES = 4) (
   logic        load_req;
   logic [2:0]  load_kind;
   logic [3:0]  load_index;
+  logic        load_req_next;
+  logic [2:0]  load_kind_next;
+  logic [3:0]  load_index_next;
   logic [5:0]  load_addr;
   logic        bank_load_en;
   logic [5:0]  bank_load_addr;
@@ -126,12 +133,29 @@ module solve_engine #(parameter int LANES = 4) (
     end
   end
 
+  // the same merge one cycle ahead, for the state bank's read select
+  logic        ahead_valid;
+  logic [3:0]  ahead_target;
+  logic [3:0]  ahead_index;
+
+  always_comb begin
+    ahead_valid  = 1'b0;
+    ahead_target = 4'd0;
+    ahead_index  = 4'd0;
+    for (int n = LANES - 1; n >= 0; n--) begin
+      if (lane_ahead_valid[n] && lane_ahead_target[4*n +: 4] != 4'd0) begin
+        ahead_valid  = 1'b1;
+        ahead_target = lane_ahead_target[4*n +: 4];
+        ahead_index  = lane_ahead_index[4*n +: 4];
+      end
+    end
+  end
+
   logic        result_valid;
   logic [3:0]  result_target;
   logic [3:0]  result_index;
   logic [24:0] result_data;
-  logic [40:0] result_rounded;
-  logic [47:0] result_wide;
+  logic [47:0] result_addend;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -145,10 +169,9 @@ module solve_engine #(parameter int LANES = 4) (
     result_target  <= merged_target;
     result_index   <= merged_index;
     result_data    <= merged_data;
-    result_rounded <= merged_wide;
+    result_addend  <= (merged_target == TARGET_POSE) ? {{23{merged_data[24]}}, merged_data}
+                                                     : {{7{merged_wide[40]}}, merged_wide};
   end
-
-  assign result_wide = {{7{result_rounded[40]}}, result_rounded};
 
   // pivot into the reciprocal square root
   logic        pivot_start;
@@ -206,6 +229,9 @@ module solve_engine #(parameter int LANES = 4) (
     .load_req          (load_req),
     .load_kind         (load_kind),
     .load_index        (load_index),
+    .load_req_next     (load_req_next),
+    .load_kind_next    (load_kind_next),
+    .load_index_next   (load_index_next),
     .load_addr         (load_addr),
     .dy_saturated      (dy_saturated),
     .result_valid      (result_valid),
@@ -282,7 +308,10 @@ module solve_engine #(parameter int LANES = 4) (
       .result_index     (lane_index[4*n +: 4]),
       .result_data      (lane_data[25*n +: 25]),
       .result_wide      (lane_wide[41*n +: 41]),
-      .write_saturated  (lane_saturated[n])
+      .write_saturated  (lane_saturated[n]),
+      .ahead_valid      (lane_ahead_valid[n]),
+      .ahead_target     (lane_ahead_target[4*n +: 4]),
+      .ahead_index      (lane_ahead_index[4*n +: 4])
     );
   end
 
@@ -317,15 +346,21 @@ module solve_engine #(parameter int LANES = 4) (
     .load_kind     (load_kind),
     .load_index    (load_index),
     .load_addr     (load_addr),
+    .load_req_next   (load_req_next),
+    .load_kind_next  (load_kind_next),
+    .load_index_next (load_index_next),
     .rf_load_en    (bank_load_en),
     .rf_load_addr  (bank_load_addr),
     .rf_load_data  (bank_load_data),
     .dy_saturated  (dy_saturated),
+    .ahead_valid   (ahead_valid),
+    .ahead_target  (ahead_target),
+    .ahead_index   (ahead_index),
     .result_valid  (result_valid),
     .result_target (result_target),
     .result_index  (result_index),
     .result_data   (result_data),
-    .result_wide   (result_wide),
+    .result_addend (result_addend),
     .host_wr       (host_wr),
     .host_addr     (host_addr),
     .host_wdata    (host_wdata),

@@ -40,6 +40,9 @@ module solve_seq #(
   output logic [2:0]          load_kind,
   output logic [3:0]          load_index,
   output logic [5:0]          load_addr,
+  output logic                load_req_next,
+  output logic [2:0]          load_kind_next,
+  output logic [3:0]          load_index_next,
   input  logic                dy_saturated,
   input  logic                result_valid,
   input  logic [3:0]          result_target,
@@ -515,41 +518,62 @@ module solve_seq #(
   logic [5:0] step_count;
   logic [2:0] back_step;
 
+  logic [5:0] load_addr_next;
+  logic       valid_mask_next;
+
   always_comb begin
-    load_req   = 1'b0;
-    load_kind  = LOAD_WEIGHT;
-    load_index = 4'd0;
-    load_addr  = 6'd0;
-    valid_mask = phase == SOLVE && !first_sample && cycle == 10'd1;
+    load_req_next   = 1'b0;
+    load_kind_next  = LOAD_WEIGHT;
+    load_index_next = 4'd0;
+    load_addr_next  = 6'd0;
+    valid_mask_next = phase == SOLVE && !first_sample && cycle == 10'd1;
     if (phase == SOLVE && cycle >= 10'd2 && cycle < 10'd34) begin
-      load_req   = 1'b1;
-      load_index = 4'((cycle - 10'd2) >> 1);
+      load_req_next   = 1'b1;
+      load_index_next = 4'((cycle - 10'd2) >> 1);
       if (cycle[0]) begin
-        load_kind = LOAD_DY;
-        load_addr = 6'(DY_BASE) + 6'(load_index);
+        load_kind_next = LOAD_DY;
+        load_addr_next = 6'(DY_BASE) + 6'(load_index_next);
       end else begin
-        load_kind = LOAD_WEIGHT;
-        load_addr = 6'(load_index);
+        load_kind_next = LOAD_WEIGHT;
+        load_addr_next = 6'(load_index_next);
       end
     end
     if (solve_live && cycle >= 10'(CHOL_START) && cycle < 10'(CHOL_START + 6)) begin
-      load_req   = 1'b1;
-      load_kind  = LOAD_CX;
-      load_index = 4'(cycle - 10'(CHOL_START));
-      load_addr  = 6'(CX_BASE) + 6'(load_index);
+      load_req_next   = 1'b1;
+      load_kind_next  = LOAD_CX;
+      load_index_next = 4'(cycle - 10'(CHOL_START));
+      load_addr_next  = 6'(CX_BASE) + 6'(load_index_next);
     end
     if (solve_live && cycle >= 10'(BACK_START) && step_count == 6'd1 && cycle >= 10'(STEP_START)) begin
-      load_req   = 1'b1;
-      load_kind  = LOAD_ERROR;
-      load_index = 4'(back_step);
-      load_addr  = 6'(ERROR_BASE) + 6'(back_step);
+      load_req_next   = 1'b1;
+      load_kind_next  = LOAD_ERROR;
+      load_index_next = 4'(back_step);
+      load_addr_next  = 6'(ERROR_BASE) + 6'(back_step);
     end
     if (phase == BETWEEN_WORK && cycle < 10'd12) begin
-      load_req   = 1'b1;
-      load_kind  = LOAD_STATE;
-      load_index = 4'(cycle);
-      load_addr  = 6'(cycle);
+      load_req_next   = 1'b1;
+      load_kind_next  = LOAD_STATE;
+      load_index_next = 4'(cycle);
+      load_addr_next  = 6'(cycle);
     end
+  end
+
+  // Register the loads together with the lane operations, so that both
+  // reach the datapath one cycle after the decode
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_req   <= 1'b0;
+      valid_mask <= 1'b0;
+    end else begin
+      load_req   <= load_req_next;
+      valid_mask <= valid_mask_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    load_kind  <= load_kind_next;
+    load_index <= load_index_next;
+    load_addr  <= load_addr_next;
   end
 
   // normal equation windows
@@ -1074,23 +1098,33 @@ module solve_seq #(
       end
     end
 
-    assign op_valid[n]                 = op.valid;
-    assign op_a_addr[6*n +: 6]         = op.a_addr;
-    assign op_b_addr[6*n +: 6]         = op.b_addr;
-    assign op_b_select[3*n +: 3]       = op.b_select;
-    assign op_product_shift[3*n +: 3]  = op.product_shift;
-    assign op_negate[n]                = op.negate;
-    assign op_clear[n]                 = op.clear;
-    assign op_acc[4*n +: 4]            = op.acc;
-    assign op_writeback[n]             = op.writeback;
-    assign op_round_shift[3*n +: 3]    = op.round_shift;
-    assign op_dest[6*n +: 6]           = op.dest;
-    assign op_dest_rf[n]               = op.dest_rf;
-    assign op_target[4*n +: 4]         = op.target;
-    assign op_target_index[4*n +: 4]   = op.target_index;
-    assign op_check[n]                 = op.check;
-    assign op_b_const[18*n +: 18]      = op.from_buffer ? h_current[op.buffer_column]
-                                                         : coef_rdata;
+    // Register the operation, so that the register-file read selects and the
+    // lane controls leave a flip-flop
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        op_valid[n] <= 1'b0;
+      end else begin
+        op_valid[n] <= op.valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      op_a_addr[6*n +: 6]        <= op.a_addr;
+      op_b_addr[6*n +: 6]        <= op.b_addr;
+      op_b_select[3*n +: 3]      <= op.b_select;
+      op_product_shift[3*n +: 3] <= op.product_shift;
+      op_negate[n]               <= op.negate;
+      op_clear[n]                <= op.clear;
+      op_acc[4*n +: 4]           <= op.acc;
+      op_writeback[n]            <= op.writeback;
+      op_round_shift[3*n +: 3]   <= op.round_shift;
+      op_dest[6*n +: 6]          <= op.dest;
+      op_dest_rf[n]              <= op.dest_rf;
+      op_target[4*n +: 4]        <= op.target;
+      op_target_index[4*n +: 4]  <= op.target_index;
+      op_check[n]                <= op.check;
+      op_b_const[18*n +: 18]     <= op.from_buffer ? h_current[op.buffer_column] : coef_rdata;
+    end
   end
 
 endmodule

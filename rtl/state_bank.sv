@@ -20,15 +20,21 @@ module state_bank (
   input  logic [2:0]   load_kind,
   input  logic [3:0]   load_index,
   input  logic [5:0]   load_addr,
+  input  logic         load_req_next,
+  input  logic [2:0]   load_kind_next,
+  input  logic [3:0]   load_index_next,
   output logic         rf_load_en,
   output logic [5:0]   rf_load_addr,
   output logic [24:0]  rf_load_data,
   output logic         dy_saturated,
+  input  logic         ahead_valid,
+  input  logic [3:0]   ahead_target,
+  input  logic [3:0]   ahead_index,
   input  logic         result_valid,
   input  logic [3:0]   result_target,
   input  logic [3:0]   result_index,
   input  logic [24:0]  result_data,
-  input  logic [47:0]  result_wide,
+  input  logic [47:0]  result_addend,
   input  logic         host_wr,
   input  logic [6:0]   host_addr,
   input  logic [31:0]  host_wdata,
@@ -108,35 +114,62 @@ module state_bank (
   end
 
   // shared read of pose and references
-  logic [4:0]  bank_index;
+  // The word is chosen by a one-hot select registered a cycle ahead: an
+  // update from the lane results of the next cycle, or else the next load.
+  // Host reads come only while the engine is idle and select directly.
+  // An update registers its word one cycle before the 48-bit add, and the
+  // schedule never puts a load on the cycle in which a result merges.
+  logic [21:0] engine_select;
+  logic [21:0] host_select;
+  logic [21:0] bank_select;
+  logic        engine_selected;
   logic [47:0] bank_word;
+  logic [47:0] update_word;
   logic        update_hit;
-  logic [4:0]  host_pose;
-
   logic        pose_hit;
+  logic        pose_ahead;
+  logic        update_ahead;
 
-  assign pose_hit   = result_target == TARGET_POSE || result_target == TARGET_UNDO;
-  assign update_hit = result_valid && (pose_hit || result_target == TARGET_REF);
-  assign host_pose  = 5'd16 + 5'(host_addr[3:1]);
+  assign pose_hit     = result_target == TARGET_POSE || result_target == TARGET_UNDO;
+  assign update_hit   = result_valid && (pose_hit || result_target == TARGET_REF);
+  assign pose_ahead   = ahead_target == TARGET_POSE || ahead_target == TARGET_UNDO;
+  assign update_ahead = ahead_valid && (pose_ahead || ahead_target == TARGET_REF);
 
-  always_comb begin
-    if (update_hit) begin
-      bank_index = pose_hit ? 5'd16 + 5'(result_index) : 5'(result_index);
-    end else if (load_req && load_kind == LOAD_ERROR) begin
-      bank_index = 5'd16 + 5'(load_index);
-    end else if (load_req) begin
-      bank_index = 5'(load_index);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      engine_select   <= 22'd0;
+      engine_selected <= 1'b0;
     end else begin
-      bank_index = host_pose;
+      engine_select   <= 22'd0;
+      engine_selected <= update_ahead || load_req_next;
+      if (update_ahead) begin
+        engine_select[pose_ahead ? 5'd16 + 5'(ahead_index[2:0]) : 5'(ahead_index)] <= 1'b1;
+      end else if (load_req_next && load_kind_next == LOAD_ERROR) begin
+        engine_select[5'd16 + 5'(load_index_next[2:0])] <= 1'b1;
+      end else if (load_req_next) begin
+        engine_select[5'(load_index_next)] <= 1'b1;
+      end
     end
   end
 
   always_comb begin
-    if (bank_index >= 5'd16) begin
-      bank_word = pose[bank_index[2:0]];
-    end else begin
-      bank_word = refs[bank_index[3:0]];
+    host_select = 22'd0;
+    host_select[5'd16 + 5'(host_addr[3:1])] = 1'b1;
+  end
+
+  assign bank_select = engine_selected ? engine_select : host_select;
+
+  always_comb begin
+    bank_word = 48'd0;
+    for (int w = 0; w < 22; w++) begin
+      if (bank_select[w]) begin
+        bank_word = bank_word | ((w >= 16) ? pose[w - 16] : refs[w]);
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    update_word <= bank_word;
   end
 
   // load pipeline, stage 0: select operands
@@ -171,7 +204,7 @@ module state_bank (
   logic [3:0]  s0_index;
   logic [5:0]  s0_addr;
   logic [47:0] s0_plus;
-  logic [15:0] s0_minus;
+  logic [16:0] s0_negcorr;
   logic [47:0] s0_base;
   logic        s0_carry;
 
@@ -193,30 +226,40 @@ module state_bank (
     s0_addr     <= load_addr;
     s0_plus     <= load_value;
     if (load_kind == LOAD_DY) begin
-      s0_minus <= corr[16*load_index +: 16];
+      s0_negcorr <= -17'($signed(corr[16*load_index +: 16]));
       s0_base  <= {4'd0, bank_word[47:4]};
       s0_carry <= bank_word[3:0] <= 4'd8;
     end else if (load_kind == LOAD_ERROR) begin
-      s0_minus <= 16'd0;
+      s0_negcorr <= 17'd0;
       s0_base  <= bank_word;
       s0_carry <= 1'b1;
     end else begin
-      s0_minus <= 16'd0;
+      s0_negcorr <= 17'd0;
       s0_base  <= '1;
       s0_carry <= 1'b0;
     end
   end
 
   // stage 1: measurement and difference
+  // The difference adds three operands through one carry-save row, so that
+  // the stage holds a single carry chain. The measurement for a reference
+  // load is formed beside it.
   logic [47:0] s0_measure;
   logic [48:0] s0_operand;
+  logic [48:0] s0_correction;
   logic [48:0] s0_subtrahend;
+  logic [48:0] s0_partial;
+  logic [48:0] s0_carries;
   logic [48:0] s0_sum;
 
-  assign s0_measure    = s0_plus - {{28{s0_minus[15]}}, s0_minus, 4'd0};
-  assign s0_operand    = s0_dy ? {5'd0, s0_measure[47:4]} : {s0_plus[47], s0_plus};
-  assign s0_subtrahend = s0_dy ? {1'b0, s0_base} : {s0_base[47], s0_base};
-  assign s0_sum        = s0_operand + ~s0_subtrahend + 49'(s0_carry);
+  assign s0_measure    = {s0_plus[47:4] + {{27{s0_negcorr[16]}}, s0_negcorr}, 4'd0};
+  assign s0_operand    = s0_dy ? {5'd0, s0_plus[47:4]} : {s0_plus[47], s0_plus};
+  assign s0_correction = {{32{s0_negcorr[16]}}, s0_negcorr};
+  assign s0_subtrahend = ~(s0_dy ? {1'b0, s0_base} : {s0_base[47], s0_base});
+  assign s0_partial    = s0_operand ^ s0_correction ^ s0_subtrahend;
+  assign s0_carries    = {(s0_operand[47:0] & s0_correction[47:0]) | (s0_operand[47:0] & s0_subtrahend[47:0])
+                          | (s0_correction[47:0] & s0_subtrahend[47:0]), s0_carry};
+  assign s0_sum        = s0_partial + s0_carries;
 
   logic        s1_valid;
   logic        s1_dy;
@@ -266,7 +309,7 @@ module state_bank (
   // pose: host writes and accepted increments
   logic [47:0] bank_sum;
 
-  assign bank_sum = bank_word + ((result_target == TARGET_POSE) ? {{23{result_data[24]}}, result_data} : result_wide);
+  assign bank_sum = update_word + result_addend;
 
   logic        pose_update;
   logic        host_pose_wr;
