@@ -41,3 +41,14 @@ area without macros. A dash means the stage was not reached.
      - 
      - 1,204,983
      - place-1.rst
+   * - place-2
+     - LANES 3, control words registered
+     - placement
+     - 56,392
+     - -5.051
+     - -2,347
+     - -0.598
+     - 0
+     - 
+     - 1,170,317
+     - place-2.rst
