@@ -339,7 +339,9 @@ Where accesses meet
      - The waiting access is dropped and never performed. A new access after
        the reset returns its own data.
    * - Core reset during a register access
-     - The access ends with reg_err. No SRAM word is written by the reset. A
-       write already issued leaves the old or the new word.
+     - The access ends with reg_err, or completes normally when the clk_core
+       half had already finished it (a read then returns the value from
+       before the reset). No SRAM word is written by the reset. A write
+       already issued leaves the old or the new word.
    * - Engine event and a write of 1 to the same STICKY bit in one cycle
      - The event wins, so the bit stays set.

@@ -95,7 +95,8 @@ idle.
        and their valid bits, controller state, setpoint), configuration and
        status registers, servo enable, force output
      - SRAM contents, the clk_host half of the register port. A register
-       access in progress ends with reg_err.
+       access in progress ends with reg_err, unless the clk_core half had
+       already finished it.
    * - rst_host_n alone
      - the clk_host half of the register port, and any access that the
        clk_core half holds but has not yet issued

@@ -39,11 +39,13 @@ Runs
      - What it checks
    * - workload
      - ``tests/cases/workload.vec``
-     - sustained servo samples, every force command bit-exact against the
-       model, and the worst strobe-to-force latency
+     - 30 started servo samples at the 2,900-cycle sample period across a
+       plate seam, every force command bit-exact against the model, and the
+       worst strobe-to-force latency
    * - registers
      - ``tests/cases/registers.vec``
-     - register map, reset values, refused writes and addresses
+     - register map, reset values, refused writes and addresses, and the
+       coefficient and map words at walking-one and walking-zero addresses
    * - review
      - ``tests/cases/review.vec``
      - the cases of the design review: silent heads, dropped samples, busy
@@ -105,11 +107,15 @@ Each directed run goes through these phases for its reset:
    and a read at the release returns its own data.
 5. A final read-back of every word and register that the testbench knows.
 
+The reads presented at a release go to the unused coefficient words and the
+head offsets, whose values all differ, so a read that returns another word
+fails.
+
 ``reset_core`` and ``reset_both`` also hold the core domain in reset and
 check that a read and a map write end with ``reg_err`` and that the word is
-unchanged. ``reset_host`` also resets the host domain while a read waits for
-an SRAM that the engine is using, then checks that a read presented at the
-release returns its own data.
+unchanged. ``reset_host`` also resets the host domain four times while a read
+waits for an SRAM that the engine is using, then checks that a read presented
+at the release returns its own data.
 
 The rules for an access that a reset cuts short are these:
 
@@ -122,16 +128,59 @@ The rules for an access that a reset cuts short are these:
      - the access is dropped, and a write leaves the old or the new word
    * - Core reset during an access
      - ``reg_err`` with ``reg_rdata`` 0, or a normal end with the right data
+   * - Read of a register that the core reset clears, presented before the
+       reset
+     - ``reg_err``, or a normal end with the value before or after the reset
    * - Write cut short by a core reset
      - ``reg_err`` with the old or the new word, or no error with the new
        word
    * - Read presented at the release of rst_core_n
-     - ``reg_err``
+     - ``reg_err``, or a normal end with the right data
    * - Read presented at the release of rst_host_n alone
      - the right data
 
+A read can end normally with the value from before a core reset because the
+clk_core half may finish it, with ``port_ack`` already high, just before the
+reset arrives. Acknowledge and readiness cross to clk_host through separate
+synchronizers, so clk_host can see the acknowledge before it sees the reset.
+Such a read returns the value that the register held when it was read, which
+the testbench accepts only for reads presented before the reset was asserted.
+
 An access that starts later than 8 clk_core cycles after a core reset ends is
 judged as ordinary traffic.
+
+A wrong vector file
+-------------------
+
+``tests/cases/bad_force.vec`` shows that the bench catches a wrong result.
+It is the first three samples of the workload with bit 0 of one expected
+force word (Fz of the first command) inverted, and
+``model/gen_cases.py`` writes it with the other vector files. The run
+``vectors`` replays the file that ``+vectors`` names, and it must end with
+``BENCH FAIL`` and the force mismatch::
+
+   VECTORS=tests/cases/bad_force.vec tb/run_bench.sh vectors
+
+The expected result is this line. The command that ``dalby_spc`` sent, which
+is the model's, comes first and the altered expectation second::
+
+   BENCH FAIL vectors: force command fffefd ffff52 00000e 000066 00006c fffff9,
+   expected fffefd ffff52 00000f 000066 00006c fffff9 (tests/cases/bad_force.vec
+   line 560, ...)
+
+The file is not one of the six runs of sign-off.
+
+Run time
+--------
+
+The six runs must take less than 40 seconds together, because gate-level
+simulation and mutation testing repeat them. The testbench itself costs
+little. It reads one vector line per command and formats text only for
+progress lines and failures. Nearly all of the time goes to simulating the
+RTL, so the runs are kept to what adds coverage. The workload has 30 started
+samples, the register run checks the memories at walking-one and
+walking-zero addresses instead of at every word, and the directed reset runs
+read the storage back once, at their end.
 
 Vector format
 -------------

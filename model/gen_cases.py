@@ -26,6 +26,8 @@ SETTLED = 2200
 BUSY_EARLY = 100
 BUSY_STROBE = (100, 300)
 MAX_CYCLES = 150000
+WORKLOAD_SAMPLES = 30
+BAD_FORCE_SAMPLES = 3
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 CASES = os.path.join(os.path.dirname(HERE), "tests", "cases")
@@ -306,7 +308,7 @@ def sample(run, plant, motion, n, mask=0xFF, expect=("accepted",), glitch=None, 
 
 # Workload
 
-def workload(run, preload=False):
+def workload(run, preload=False, samples=WORKLOAD_SAMPLES):
     plant = make_stage(1)
     motion = Motion(start=[(1 << 25) + 330000, (1 << 23), 200.0, 30.0, -20.0, 50.0],
                     velocity=[-16500.0, 2600.0, 0.0, 0.0, 0.0, 1.5], wobble=700.0, lag=3.0)
@@ -323,7 +325,7 @@ def workload(run, preload=False):
     sample(run, plant, motion, 0, expect=("first",))
     run.wait_period()
     ramp_seen = set()
-    for n in range(1, 40):
+    for n in range(1, samples):
         event = sample(run, plant, motion, n, tolerance=2.0)
         ramp_seen.update(event.weights[i] for i in (4, 8))
         if n % 10 == 0:
@@ -333,6 +335,8 @@ def workload(run, preload=False):
             run.wait_period()
         else:
             run.wait_period()
+    if samples < WORKLOAD_SAMPLES:
+        return
     if 0 not in ramp_seen or len(ramp_seen) < 6:
         raise CaseError(f"seam weights do not ramp: {sorted(ramp_seen)}")
     run.comment(f"seam weights seen on heads 2 and 4: {sorted(ramp_seen)}")
@@ -524,11 +528,14 @@ def registers(run, preload=False):
     for address in sorted(CSR_ADDRESSES):
         run.hr(address)
 
-    run.comment("reserved control and status addresses")
-    for address in range(0x100):
-        if address not in CSR_ADDRESSES:
-            run.hre(address)
-            run.hwe(address, 0xFFFFFFFF)
+    run.comment("reserved control and status addresses: every one below 0x50, one in each row of 16 above")
+    reserved = [a for a in range(0x50) if a not in CSR_ADDRESSES]
+    reserved += [0x50 + 16 * i + i for i in range(11)] + [0x7F, 0x80, 0xFF]
+    for address in reserved:
+        if address in CSR_ADDRESSES:
+            raise CaseError(f"0x{address:04x} is not reserved")
+        run.hre(address)
+        run.hwe(address, 0xFFFFFFFF)
 
     run.comment("read-only registers refuse writes")
     for address in sorted(READ_ONLY):
@@ -550,16 +557,21 @@ def registers(run, preload=False):
     run.hw(REG_STICKY, 0xFFFFFFFF)
     run.hr(REG_STICKY)
 
-    run.comment("coefficient macro, every word")
-    for word in range(0x200):
+    run.comment("coefficient macro: walking ones and zeros of the word address, the region edges, random words")
+    rng = random.Random(4)
+    words = {0, 0x1FF} | {1 << b for b in range(9)} | {0x1FF ^ (1 << b) for b in range(9)}
+    words |= {0x05F, 0x060, 0x09F, 0x0A0, 0x12F, 0x130, 0x177, 0x178, 0x1BF, 0x1C0, 0x1E3, 0x1E4, 0x1EF, 0x1F0}
+    while len(words) < 64:
+        words.add(rng.randrange(0x200))
+    for word in sorted(words):
         run.hw(COEF_BASE + word, (word * 0x9E3779B1) ^ (word << 16) ^ 0x5A5A0000)
-    for word in range(0x200):
+    for word in sorted(words):
         run.hr(COEF_BASE + word)
 
-    run.comment("grid-plate maps, both diagonals of every plate")
+    run.comment("grid-plate maps: both diagonals of every plate at rows with walking ones and zeros")
     nodes = set()
     for plate in range(4):
-        for i in range(32):
+        for i in (0, 1, 2, 4, 8, 16, 31, 30, 29, 27, 23, 15):
             nodes.update({(plate, i, i), (plate, i, 31 - i)})
     for plate, row, col in sorted(nodes):
         run.hw(MAP_BASE + 0x400 * plate + 32 * row + col,
@@ -682,6 +694,22 @@ def generate(name):
     return run.finish(LIMITS.get(name, MAX_CYCLES)), run
 
 
+def generate_bad_force():
+    """A short workload whose first expected force command has one wrong bit."""
+    def short(run, preload=False):
+        workload(run, preload, samples=BAD_FORCE_SAMPLES)
+    run = Run("bad_force", "short workload with one deliberately wrong force word, the testbench must fail")
+    run.nodes = nodes_visited(short)
+    short(run)
+    lines = run.finish(MAX_CYCLES).split("\n")
+    first = next(i for i, line in enumerate(lines) if line.startswith("force "))
+    words = lines[first].split()
+    words[3] = f"{int(words[3], 16) ^ 1:06x}"
+    lines[first:first + 1] = ["# wrong on purpose: Fz below is the model's value with bit 0 inverted",
+                              " ".join(words)]
+    return "\n".join(lines), run
+
+
 def generate_json(path):
     with open(path) as handle:
         description = json.load(handle)
@@ -712,7 +740,7 @@ def self_test():
 
 def main():
     parser = argparse.ArgumentParser(description="Write the test vectors of dalby_spc")
-    parser.add_argument("runs", nargs="*", help=f"runs to write, default all of {', '.join(RUNS)}")
+    parser.add_argument("runs", nargs="*", help=f"runs to write, default all of {', '.join(RUNS)} and bad_force")
     parser.add_argument("--case", help="generate from a JSON case description")
     parser.add_argument("--self-test", action="store_true", help="check that the bad cases are refused")
     parser.add_argument("--out", default=CASES, help="output folder")
@@ -729,10 +757,10 @@ def main():
         sys.stdout.write(text)
         return 0
 
-    for name in args.runs or RUNS:
+    for name in args.runs or list(RUNS) + ["bad_force"]:
         print(f"gen_cases: {name} ...", flush=True)
         try:
-            text, run = generate(name)
+            text, run = generate_bad_force() if name == "bad_force" else generate(name)
         except CaseError as problem:
             print(f"gen_cases: {name}: {problem}", file=sys.stderr)
             return 1

@@ -79,6 +79,24 @@ module operand_rf #(
     return w >= 12 && w <= 23 && (w + 4) % LANES == n;
   endfunction
 
+  // Fold the port maps into constants, which Verilator would otherwise
+  // evaluate again in every cycle
+  function automatic logic [WORDS-1:0] reads_b_mask(int n);
+    logic [WORDS-1:0] m;
+    for (int w = 0; w < WORDS; w++) begin
+      m[w] = reads_b(n, w);
+    end
+    return m;
+  endfunction
+
+  function automatic logic [LANES-1:0] writes_mask(int w);
+    logic [LANES-1:0] m;
+    for (int n = 0; n < LANES; n++) begin
+      m[n] = lane_writes(n, w);
+    end
+    return m;
+  endfunction
+
   logic [24:0] word [WORDS];
 
   // one gated clock per word
@@ -87,12 +105,13 @@ module operand_rf #(
     logic [24:0] next;
     logic        word_clk;
     logic [24:0] stored;
+    localparam logic [LANES-1:0] WRITERS = writes_mask(w);
 
     always_comb begin
       hit  = load_en && load_addr == 6'(w);
       next = load_data;
       for (int n = 0; n < LANES; n++) begin
-        if (lane_writes(n, w) && write_en[n] && write_addr[6*n +: 6] == 6'(w)) begin
+        if (WRITERS[n] && write_en[n] && write_addr[6*n +: 6] == 6'(w)) begin
           hit  = 1'b1;
           next = write_data[25*n +: 25];
         end
@@ -117,6 +136,7 @@ module operand_rf #(
   for (genvar n = 0; n < LANES; n++) begin : g_read
     logic [5:0] addr_a;
     logic [5:0] addr_b;
+    localparam logic [WORDS-1:0] READERS = reads_b_mask(n);
 
     assign addr_a = read_addr_a[6*n +: 6];
     assign addr_b = read_addr_b[6*n +: 6];
@@ -126,7 +146,7 @@ module operand_rf #(
     always_comb begin
       read_data_b[25*n +: 25] = 25'd0;
       for (int w = 0; w < WORDS; w++) begin
-        if (reads_b(n, w) && addr_b == 6'(w)) begin
+        if (READERS[w] && addr_b == 6'(w)) begin
           read_data_b[25*n +: 25] = word[w];
         end
       end

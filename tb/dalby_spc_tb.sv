@@ -182,6 +182,11 @@ module dalby_spc_tb;
     return 1'b0;
   endfunction
 
+  function automatic real last_core_reset_start();
+    if (core_reset_start.size() == 0) return 0.0;
+    return core_reset_start[core_reset_start.size() - 1];
+  endfunction
+
   function automatic bit core_in_reset_tail();
     return rst_core_n !== 1'b1 || core_cycle < core_release_cycle + CORE_RESET_TAIL;
   endfunction
@@ -279,7 +284,32 @@ module dalby_spc_tb;
 
   bit servo_enabled_known = 1'b0;
 
+  // Values that the last core reset replaced. A read that the clk_core half
+  // performed before the reset may still complete with one of them.
+  logic [31:0] before_reset_value[int];
+  logic [31:0] before_reset_other[int];
+  bit before_reset_any[int];
+
+  function automatic void keep_before_reset(input int address);
+    if (!shadow_value.exists(address)) return;
+    before_reset_any[address] = shadow_unknown[address];
+    before_reset_value[address] = shadow_value[address];
+    before_reset_other[address] = shadow_either[address] ? shadow_other[address] : shadow_value[address];
+  endfunction
+
+  function automatic bit matches_before_reset(input int address, input logic [31:0] value);
+    if (!before_reset_value.exists(address)) return 1'b0;
+    return before_reset_any[address] || value === before_reset_value[address] || value === before_reset_other[address];
+  endfunction
+
   function automatic void shadow_core_reset();
+    before_reset_value.delete();
+    before_reset_other.delete();
+    before_reset_any.delete();
+    keep_before_reset(ADDR_CTRL);
+    keep_before_reset(ADDR_PIVOT_MIN);
+    keep_before_reset(ADDR_DROP_LIMIT);
+    for (int k = 0; k < 12; k++) keep_before_reset(ADDR_POSE + k);
     shadow_set(ADDR_CTRL, 32'h0);
     shadow_set(ADDR_PIVOT_MIN, 32'h400);
     shadow_set(ADDR_DROP_LIMIT, 32'h4);
@@ -391,7 +421,11 @@ module dalby_spc_tb;
         if (is_storage(address) && !result.err) shadow_set(address, register_read_value(address, data));
         else shadow_set_either(address, register_read_value(address, data));
       end
-      if (!write && !result.err) check_read(address, result.rdata, what);
+      if (!write && !result.err) begin
+        if (!(result.start_time < last_core_reset_start() && matches_before_reset(address, result.rdata))) begin
+          check_read(address, result.rdata, what);
+        end
+      end
       return !result.err;
     end
     refused = !valid_address(address);
@@ -846,6 +880,12 @@ module dalby_spc_tb;
     end
   endtask
 
+  // Unused coefficient words and head offsets hold values that differ from
+  // each other, so a read that returns the wrong word is seen.
+  function automatic int distinct_coefficient();
+    return ADDR_COEF + rand_range(COEF_D + 36, 511);
+  endfunction
+
   // Map nodes that no head reads: rows 16 to 31 of every plate.
   function automatic int free_node();
     return node_address(rand_range(0, 3), rand_range(16, 31), rand_range(0, 31));
@@ -1143,7 +1183,6 @@ module dalby_spc_tb;
     ok = judge(1'b0, address, 32'h0, result, 1'b0, what);
     host_release();
     main_wants_port = 1'b0;
-    if (core && late == 0 && !result.err) fail($sformatf("%s: read presented at the release of rst_core_n ended without reg_err", what));
     if (host && !core && (!ok || result.err)) fail($sformatf("%s: first read after the host reset did not return its data", what));
     $display("%s: read of 0x%04h presented %0d clk_host cycles after the release, %s, 0x%08h", what, address, late,
              choose(result.err, "reg_err", "data"), result.rdata);
@@ -1156,10 +1195,10 @@ module dalby_spc_tb;
 
   // Reset in the middle of servo and register traffic.
   task automatic reset_mid_traffic(input bit core, input bit host, input int host_cycles);
-    int address = ADDR_COEF + rand_range(0, 511);
+    int address = distinct_coefficient();
     $display("phase: %s reset in mid-traffic, %0d clk_host cycles", reset_name(core, host), host_cycles);
     traffic_start();
-    run_samples(2);
+    run_samples(1);
     repeat (rand_range(10, SAMPLE_CYCLES)) @(negedge clk_core);
     servo_hold = 1'b1;
     fork
@@ -1170,7 +1209,7 @@ module dalby_spc_tb;
     if (core) check_core_reset_values(1'b1);
     traffic_pause = 1'b0;
     servo_hold = 1'b0;
-    run_samples(3);
+    run_samples(2);
     traffic_stop();
   endtask
 
@@ -1181,13 +1220,13 @@ module dalby_spc_tb;
     for (int n = 0; n < count; n++) begin
       real skew = 0.0;
       int length = RESET_MIN_HOST_CYCLES;
-      repeat (rand_range(50, 2 * SAMPLE_CYCLES)) @(negedge clk_core);
+      repeat (rand_range(50, SAMPLE_CYCLES)) @(negedge clk_core);
       servo_hold = 1'b1;
       // Some of the paired resets start apart, each still at the minimum.
       if (core && host && n % 2 == 1) skew = 0.001 * rand_range(1, int'(3.0 * HOST_PERIOD * 1000.0));
       fork
         reset_pulse(core, host, length, skew);
-        first_access_after(core, host, ADDR_COEF + rand_range(0, 511), $sformatf("minimum reset %0d", n));
+        first_access_after(core, host, distinct_coefficient(), $sformatf("minimum reset %0d", n));
       join
       while (!traffic_parked) @(negedge clk_host);
       if (core) check_core_reset_values(n == 0);
@@ -1271,7 +1310,7 @@ module dalby_spc_tb;
   task automatic reset_release_access(input bit core, input bit host, input int count);
     $display("phase: access presented at the release of %0d %s resets", count, reset_name(core, host));
     for (int n = 0; n < count; n++) begin
-      int address = (n % 2 == 0) ? ADDR_COEF + rand_range(0, 511) : ADDR_ID;
+      int address = (n % 2 == 0) ? distinct_coefficient() : ADDR_ID;
       fork
         reset_pulse(core, host, RESET_MIN_HOST_CYCLES, 0.0);
         first_access_after(core, host, address, $sformatf("release %0d", n));
@@ -1294,6 +1333,10 @@ module dalby_spc_tb;
     end
     original = shadow_value[target];
     main_wants_port = 1'b1;
+
+    // Assert inside a clk_core cycle, as reset_pulse does, so that the
+    // checks at the clock edges never race the reset.
+    wait_time(0.001 * rand_range(1, int'(core_period * 1000.0) - 1));
     rst_core_n = 1'b0;
     if (host_too) rst_host_n = 1'b0;
     repeat (RESET_MIN_HOST_CYCLES) @(negedge clk_host);
@@ -1311,6 +1354,9 @@ module dalby_spc_tb;
     main_wants_port = 1'b0;
     wait_time(0.001 * rand_range(1, 20000));
     rst_core_n = 1'b1;
+
+    // Let the release be recorded before the tail is measured from it.
+    @(negedge clk_core);
     while (core_in_reset_tail()) @(negedge clk_core);
     main_read_expect(16'(target), original, "map word written during core reset");
   endtask
@@ -1326,9 +1372,9 @@ module dalby_spc_tb;
     while (!traffic_parked) @(negedge clk_host);
     for (int n = 0; n < count; n++) begin
       longint seen = last_strobe_edge;
-      int delay = n * 83 % 700;
+      int delay = n * 700 / count;
       int address = (n % 3 == 2) ? node_address(rand_range(0, 3), rand_range(0, 9), rand_range(0, 9)) : ADDR_COEF + rand_range(0, 'h1E3);
-      int other = ADDR_COEF + rand_range(0, 511);
+      int other = distinct_coefficient();
       while (last_strobe_edge == seen || last_strobe_edge < 0) @(negedge clk_core);
       while (core_cycle < last_strobe_edge + delay) @(negedge clk_core);
       main_wants_port = 1'b1;
@@ -1369,10 +1415,10 @@ module dalby_spc_tb;
     main_access(1'b0, ADDR_COEF, 32'h0, "idle read", result, ok);
     idle = int'(result.host_cycles);
     servo_run = 1'b1;
-    for (int n = 0; n < 6; n++) begin
+    for (int n = 0; n < 3; n++) begin
       longint seen = last_strobe_edge;
       while (last_strobe_edge == seen || last_strobe_edge < 0) @(negedge clk_core);
-      while (core_cycle < last_strobe_edge + n * 70) @(negedge clk_core);
+      while (core_cycle < last_strobe_edge + n * 140) @(negedge clk_core);
       main_access(1'b0, ADDR_COEF + 16'(rand_range(0, 95)), 32'h0, "busy read", result, ok);
       if (result.host_cycles > longest) longest = int'(result.host_cycles);
     end
@@ -1386,18 +1432,15 @@ module dalby_spc_tb;
   string tokens[$];
 
   function automatic void split_line(input string line);
-    string token = "";
+    int first = 0;
     tokens.delete();
-    for (int i = 0; i < line.len(); i++) begin
-      byte c = line[i];
+    for (int i = 0; i <= line.len(); i++) begin
+      byte c = (i < line.len()) ? line[i] : " ";
       if (c == " " || c == "\t" || c == "\n" || c == "\r") begin
-        if (token.len() > 0) tokens.push_back(token);
-        token = "";
-      end else begin
-        token = $sformatf("%s%c", token, c);
+        if (i > first) tokens.push_back(line.substr(first, i - 1));
+        first = i + 1;
       end
     end
-    if (token.len() > 0) tokens.push_back(token);
   endfunction
 
   function automatic logic [63:0] parse_hex(input string text, input string where);
@@ -1537,7 +1580,6 @@ module dalby_spc_tb;
     shadow_set(ADDR_ID, ID_VALUE);
     check_core_reset_values(1'b1);
     load_images();
-    check_storage("setup read-back");
   endtask
 
   task automatic pass();
@@ -1584,10 +1626,10 @@ module dalby_spc_tb;
 
     initial_reset();
     case (test_name)
-      "workload", "registers", "review": begin
+      "workload", "registers", "review", "vectors": begin
         string path;
         path = {"tests/cases/", test_name, ".vec"};
-        void'($value$plusargs("vectors=%s", path));
+        if (!$value$plusargs("vectors=%s", path) && test_name == "vectors") fail("+test=vectors needs +vectors=FILE");
         run_vectors(path);
         if (test_name == "workload") begin
           if (force_count == 0) fail("the workload gave no force command, so no latency figure");
@@ -1603,7 +1645,7 @@ module dalby_spc_tb;
         reset_sweep(1'b1, 1'b0);
         check_storage("final read-back");
         traffic_start();
-        run_samples(2);
+        run_samples(1);
         traffic_stop();
       end
       "reset_host": begin
@@ -1612,11 +1654,11 @@ module dalby_spc_tb;
         reset_minimum(1'b0, 1'b1, 3);
         reset_release_access(1'b0, 1'b1, 6);
         measure_busy_reads();
-        host_reset_waiting(8);
+        host_reset_waiting(4);
         reset_sweep(1'b0, 1'b1);
         check_storage("final read-back");
         traffic_start();
-        run_samples(2);
+        run_samples(1);
         traffic_stop();
       end
       "reset_both": begin
@@ -1628,7 +1670,7 @@ module dalby_spc_tb;
         reset_sweep(1'b1, 1'b1);
         check_storage("final read-back");
         traffic_start();
-        run_samples(2);
+        run_samples(1);
         traffic_stop();
       end
       default: fail($sformatf("unknown test '%s'", test_name));

@@ -3,6 +3,7 @@
 #
 # Usage: tb/run_bench.sh [run ...]     runs every run when none is named
 #        SEED=7 tb/run_bench.sh reset_core
+#        VECTORS=tests/cases/bad_force.vec tb/run_bench.sh vectors
 
 set -u
 cd "$(dirname "$0")/.."
@@ -10,6 +11,7 @@ cd "$(dirname "$0")/.."
 runs_all="workload registers review reset_core reset_host reset_both"
 runs="${*:-$runs_all}"
 seed="${SEED:-1}"
+vectors="${VECTORS:+ +vectors=$VECTORS}"
 period_ns="8.620"
 build=build/bench
 threads=2
@@ -64,7 +66,7 @@ printf "%-12s %-6s %8s  %s\n" run result seconds detail
 for run in $runs; do
     log=$build/$run.log
     start=$(date +%s.%N)
-    $build/obj/bench +verilator+seed+1 +test=$run +seed=$seed +period_ns=$period_ns > $log 2>&1
+    $build/obj/bench +verilator+seed+1 +test=$run +seed=$seed$vectors +period_ns=$period_ns > $log 2>&1
     code=$?
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
     total=$(echo "$total + $seconds" | bc)
