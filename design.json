@@ -39,7 +39,8 @@
       "+test=review",
       "+test=reset_core",
       "+test=reset_host",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=vectors +vectors=tests/cases/tracking.vec"
     ]
   },
   "spec": "doc/specification.rst",

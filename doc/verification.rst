@@ -59,6 +59,11 @@ Runs
    * - reset_both
      - directed
      - both resets, together and with a skew
+   * - vectors, with ``+vectors=tests/cases/tracking.vec``
+     - ``tests/cases/tracking.vec``
+     - a slow move of 0.275 d_pose LSB per sample over 220 samples, in which
+       the pose must follow the counts although every single solution
+       rounds to zero
 
 These checks are active in every run:
 
@@ -168,12 +173,12 @@ is the model's, comes first and the altered expectation second::
    expected fffefd ffff52 00000f 000066 00006c fffff9 (tests/cases/bad_force.vec
    line 560, ...)
 
-The file is not one of the six runs of sign-off.
+The file is not one of the seven runs of sign-off.
 
 Run time
 --------
 
-The six runs must take less than 40 seconds together, because gate-level
+The seven runs must take less than 40 seconds together, because gate-level
 simulation and mutation testing repeat them. The testbench itself costs
 little. It reads one vector line per command and formats text only for
 progress lines and failures. Nearly all of the time goes to simulating the
