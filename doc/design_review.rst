@@ -4,10 +4,11 @@ Design review
 The plan was reviewed against the hand-off sheet before design work. Each
 row gives a failing case that the review worked through, its severity, the
 fix or the reason for none, and the test or run that covers it. Runs named
-``workload``, ``registers``, ``review``, ``reset_core``, ``reset_host`` and
-``reset_both`` are the top-level testbench's runs (see the verification
-page). The status column says whether that test or run has passed on the
-design as it stands.
+``workload``, ``registers``, ``review``, ``reset_core``, ``reset_host``,
+``reset_both`` and ``tracking`` (the vectors run on ``tracking.vec``) are
+the top-level testbench's runs (see the verification page), and place-2 is a run of the flow (see the run records).
+The status column says whether that test or run has passed on the design as
+it stands.
 
 Plan review
 -----------
@@ -31,7 +32,7 @@ Plan review
      - A separate state bank holds pose, references, setpoint, x and C x.
        The load phase is budgeted at 20 cycles.
      - live-word table of the reference model; ``workload``
-     - open
+     - passed
    * - 2
      - At three lanes with eight accumulators each, the 27 sums of the
        normal equations do not fit (24 accumulators).
@@ -39,7 +40,7 @@ Plan review
      - Accumulators per lane = ceil((27 + LANES) / LANES).
      - trial synthesis at the chosen LANES in the run table; latency figure
        of ``workload``
-     - open
+     - passed
    * - 3
      - Cutting a computed 25-bit factor to 18 bits gives a fixed gain error
        that the accumulated pose carries in proportion to travel.
@@ -48,14 +49,14 @@ Plan review
        the low 7). b is formed as h times (w dy).
      - solve error of the reference model against double precision;
        ``workload`` bit-exact against the model
-     - open
+     - passed
    * - 4
      - Reloading A, B, C and D takes about 55 us, so at least two samples
        would run with a mix of old and new matrices.
      - medium
      - Coefficient writes end with reg_err unless the servo is off.
      - ``registers``, ``review`` (write while enabled, read-back unchanged)
-     - open
+     - passed
    * - 5
      - A head that was silent resumes with a two-sample dy, and a dropped
        sample loses the motion latched in it.
@@ -63,7 +64,7 @@ Plan review
      - References move only at accepted samples. Silent heads lose their
        valid bit (see row 12). A saturated active dy drops the sample.
      - ``review`` (silent head, dropped sample and recovery)
-     - open
+     - passed
    * - 6
      - The first sample after a reset starts from zero references, so every
        dy saturates and the command goes to full scale.
@@ -71,7 +72,7 @@ Plan review
      - The first sample after a reset or an enable only loads references
        and sends no command.
      - ``review`` (first strobe after enable); ``reset_core``
-     - open
+     - passed
    * - 7
      - A host reset of 8 cycles during a queued SRAM write, then a read, is
        completed by the old access's acknowledge with stale data.
@@ -81,7 +82,7 @@ Plan review
        The minimum reset is 10 clk_host cycles.
      - ``reset_host`` (reset while an access waits for a busy SRAM, then a
        read in the first cycle after the reset)
-     - open
+     - passed
    * - 8
      - An asynchronous core reset near an SRAM clock edge drops A_MEN and
        A_WEN inside their hold window while the address has already
@@ -91,7 +92,7 @@ Plan review
        too. Address, data, read-data and error hold registers have no reset.
      - ``reset_core`` (core reset at each cycle offset of a map write, then
        read-back of the neighbouring words)
-     - open
+     - passed; four-state simulation not run
    * - 9
      - A 60 um plate channel is 66% full with the pair's registers, delay
        cells and ties before any clock buffer, and the platform's 40 um
@@ -101,7 +102,7 @@ Plan review
        SRAM clocks about 0.4 ns early, halos set by the floorplan script.
      - placement run: channel check of the floorplan script; zero
        global-route overflow at the channel mouths
-     - open
+     - channel check passed; no overflow in the global-route estimate of place-2; routing not run
    * - 10
      - A ceiling of 62,000 cells lets the size check pass up to 93,000, and
        the latency figure comes from one run only.
@@ -110,7 +111,7 @@ Plan review
        the cell count at the first synthesis and the LANES rule. Every run
        asserts the latency bound on every sample.
      - cell count in the run table; latency assertion in every run
-     - open
+     - passed
 
 Second review
 -------------
@@ -133,9 +134,9 @@ Second review
      - References are advanced by the Jacobian row times the rounded
        d_pose, with 8 fraction bits, so the remainder comes back in the next
        dy.
-     - ``review`` (slow constant-velocity move over 200 samples);
+     - ``tracking`` (slow constant-velocity move over 220 samples);
        reference model drift figure
-     - open
+     - passed
    * - 12
      - Head 3 misses one interval. Its old count becomes its reference, and
        when it resumes it reports two samples of motion, which the solve
@@ -145,7 +146,7 @@ Second review
        next accepted sample in which it was seen, with weight 0 in that
        sample.
      - ``review`` (silent head)
-     - open
+     - passed
    * - 13
      - A pivot that fails at a seam fails again at every later sample,
        because the weights come from the held pose. The stage is driven by
@@ -154,7 +155,7 @@ Second review
      - After DROP_LIMIT consecutive drops the command is zero, the servo is
        disabled and FAULT is set. Enabling again needs a pose write.
      - ``review`` (drop limit), ``registers`` (enable while FAULT)
-     - open
+     - passed
    * - 14
      - The first references take a correction computed at an old pose, so
        the next sample reads the map difference as motion.
@@ -163,7 +164,7 @@ Second review
        pose before it loads the references.
      - ``review`` (first strobe after enable at a pose with a non-zero
        correction)
-     - open
+     - passed
    * - 15
      - An asynchronous core reset clears the logic that feeds the SRAM
        input registers just before an edge, so the enables can capture a 1
@@ -174,7 +175,7 @@ Second review
        synchronously from the synchronizer that clears the enables. The
        host-side address, data and direction registers have no reset.
      - ``reset_core``, ``reset_host``; four-state simulation after reset
-     - open
+     - passed; four-state simulation not run
    * - 16
      - Clearing ENABLE 100 cycles after a strobe lets the host write a new
        pose and coefficients while the sample still runs, so the sample
@@ -184,4 +185,4 @@ Second review
        (STATUS.IDLE). Pose and coefficient writes end with reg_err until
        then.
      - ``review`` (disable, pose write refused, then accepted once idle)
-     - open
+     - passed
