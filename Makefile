@@ -96,8 +96,8 @@ clean-flow:
 bench:
 	bash tb/run_bench.sh
 
-# Sign-off of the function: lock, design and bench
-SIGNOFF_FUNCTION := lock,design,bench
+# Sign-off of the function: lock, design, bench, coverage and mutants
+SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
 ci-function:
 	signoff run signoff/dalby_spc.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/ci/function
