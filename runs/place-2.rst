@@ -45,5 +45,23 @@ They run from the host address copied in ``csr`` through the state bank's
 read selects (-5.05 ns), from the register-file read address to the lane
 operands (-4.15 ns), through the head count update (-3.9 ns) and from the
 sequencer counters to the operation registers (-3.3 ns). Each needs its
-select decoded a cycle earlier. The target of -0.43 ns is not met. Hold
-(-0.598 ns) is left to hold repair after the clock tree.
+select decoded a cycle earlier. Hold (-0.598 ns) is left to hold repair
+after the clock tree.
+
+One pass of the flow's setup repair (``repair_timing``, as the clock-tree
+stage runs it) was then applied to the placed database in a separate
+session::
+
+   [INFO RSZ-0094] Found 1531 endpoints with setup violations.
+   [INFO RSZ-0059] Removed 33 buffers.
+   [INFO RSZ-0040] Inserted 47 buffers.
+   [INFO RSZ-0051] Resized 347 instances: 347 up, 0 up match, 0 down, 0 VT
+   after repair
+   worst slack max -0.025
+   tns max -0.025
+
+So the misses before repair come from unsized cells and the buf_1 fanout
+trees that placement builds, not from logic depth. The worst endpoint after
+repair is ``u_solve_engine.g_lane[1].u_lane.a_reg[23]`` (-0.02 ns), within
+the -0.43 ns target. The placement report now runs this repair on its own
+copy after the figures before repair.
