@@ -75,7 +75,10 @@ Each domain has an active-low reset. Clocks run during reset.
   change an SRAM input in the middle of a clock edge.
 * ``rst_host_n`` is asserted asynchronously and released through a two-flop
   reset synchronizer in clk_host. It also reaches the clk_core half of the
-  register port through its own synchronizer.
+  register port through its own synchronizer. clk_host logic leaves reset at
+  the second rising clk_host edge after ``rst_host_n`` rises, and
+  ``reg_req`` is registered before it is decoded, so ``reg_ack`` is 1 at the
+  fourth rising clk_host edge after the release at the earliest.
 * ``test_mode`` bypasses the reset synchronizers, so that the reset pins
   control every flip-flop during scan test.
 

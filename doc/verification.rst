@@ -72,6 +72,8 @@ These checks are active in every run:
 * The latency of each force command, from the strobe rise (the edge at which
   ``servo_strobe`` is first sampled 1) to the edge at which ``force_valid``
   is first sampled 1, must be at most 480 cycles.
+* ``reg_ack`` is 0 through the third clk_host edge after ``rst_host_n``
+  rises.
 * ``reg_ack`` is exactly one cycle long, never comes without a request, and
   never rises while ``rst_host_n`` is asserted.
 * ``sp_ready`` and ``force_valid`` are 0 while ``rst_core_n`` is asserted.

@@ -16,6 +16,11 @@ module dalby_spc_tb;
   // still meet its synchronizers, so they may end with reg_err.
   localparam int CORE_RESET_TAIL = 8;
 
+  // clk_host logic leaves reset at the second clk_host edge after rst_host_n
+  // rises and registers reg_req before it decodes it, so the earliest
+  // reg_ack after a host reset comes at the fourth edge.
+  localparam int HOST_RELEASE_ACK_EDGE = 4;
+
   localparam logic [31:0] ID_VALUE = 32'h0D5C_0100;
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_CTRL = 16'h0001;
@@ -169,9 +174,29 @@ module dalby_spc_tb;
 
   always @(negedge rst_host_n) host_reset_count++;
 
+  // Count clk_host edges after the release of rst_host_n. A release in the
+  // same time step as a clk_host edge is not judged, because either event
+  // can come first.
+  int host_edges_after_release = 0;
+  int host_first_ack_edge = 0;
+  bit host_release_tie = 1'b0;
+  real host_edge_time = -1.0;
+  real host_release_time = -1.0;
+
   always @(posedge rst_host_n) begin
     host_release_cycle = host_cycle;
     host_armed = 1'b1;
+    host_release_time = $realtime;
+    host_release_tie = host_edge_time == $realtime;
+    host_edges_after_release = 0;
+    host_first_ack_edge = 0;
+  end
+
+  always @(posedge clk_host) begin
+    host_edge_time = $realtime;
+    if (host_release_time == $realtime) host_release_tie = 1'b1;
+    if (rst_host_n !== 1'b1) host_edges_after_release = 0;
+    else if (host_edges_after_release < 1000) host_edges_after_release++;
   end
 
   function automatic bit core_reset_near(input real start_time, input real end_time);
@@ -213,6 +238,13 @@ module dalby_spc_tb;
       fail($sformatf("unknown output after reset: reg_ack %b reg_err %b", reg_ack, reg_err));
     end
     if (edge_checks_armed && rst_host_n === 1'b0 && reg_ack !== 1'b0) fail("reg_ack is 1 while rst_host_n is asserted");
+    if (host_armed && rst_host_n === 1'b1 && reg_ack === 1'b1 && host_first_ack_edge == 0) begin
+      host_first_ack_edge = host_edges_after_release;
+      if (!host_release_tie && host_first_ack_edge < HOST_RELEASE_ACK_EDGE) begin
+        fail($sformatf("reg_ack at clk_host edge %0d after the release of rst_host_n, before edge %0d",
+                       host_first_ack_edge, HOST_RELEASE_ACK_EDGE));
+      end
+    end
   end
 
   // Shadow of storage and configuration
@@ -1340,11 +1372,15 @@ module dalby_spc_tb;
     rst_core_n = 1'b0;
     if (host_too) rst_host_n = 1'b0;
     repeat (RESET_MIN_HOST_CYCLES) @(negedge clk_host);
-    if (host_too) rst_host_n = 1'b1;
-    repeat (3) @(negedge clk_host);
     host_acquire(1'b1);
+
+    // Present the first read at the host release, where the refusal is the
+    // fastest response that the port can give
+    if (host_too) rst_host_n = 1'b1;
+    else repeat (3) @(negedge clk_host);
     host_do(1'b0, ADDR_ID, 32'h0, result);
     if (!result.err || result.rdata !== 32'h0) fail($sformatf("read of ID during core reset ended with reg_err %0d, reg_rdata 0x%08h", result.err, result.rdata));
+    if (host_too) $display("read presented at the host release: reg_ack at clk_host edge %0d after the release", host_first_ack_edge);
     host_do(1'b1, 16'(target), 32'hDEAD_BEEF, result);
     if (!result.err) fail("map write during core reset ended without reg_err");
     host_do(1'b0, 16'(target), 32'h0, result);
