@@ -517,8 +517,11 @@ Latency schedule
 ~~~~~~~~~~~~~~~~
 
 The engine schedules the lanes statically. The strobe-to-command latency
-measured by the testbench is 404 cycles with four lanes and 462 with three,
-against bounds of 480 and 600. The accumulators per lane,
+measured by the testbench is 408 cycles with four lanes and 464 with three,
+against bounds of 480 and 600. The engine sees a strobe rise three cycles
+after the edge that first samples it, behind the pin register, the rise
+detector and the head receivers' two-stage count update, and it samples
+``CTRL.ENABLE`` and its own idle state in that cycle. The accumulators per lane,
 ceil((27 + LANES) / LANES), are 10 at three lanes and 8 at four, enough for
 the 21 sums of N, the 6 of b and one product in flight per lane.
 

@@ -83,10 +83,11 @@ module force_out (
     end else begin
       force_valid <= send;
 
-      // Start at 3 because the pin register and the rise detector put
-      // sample_start two cycles after the edge that first samples the strobe.
+      // Start at 4 because the pin register, the rise detector and the
+      // count update put sample_start three cycles after the edge that first
+      // samples the strobe.
       if (sample_start) begin
-        elapsed <= 16'd3;
+        elapsed <= 16'd4;
       end else if (elapsed != 16'hffff) begin
         elapsed <= elapsed + 16'd1;
       end

@@ -36,6 +36,7 @@ module grid_interp (
   logic        running;
   logic [2:0]  head;
   logic [3:0]  step;
+  logic [3:0]  step_next;
   logic        last_step;
 
   logic        head_on_plate;
@@ -79,6 +80,15 @@ module grid_interp (
   // Sequence the heads
   assign last_step = step == StepLast;
 
+  always_comb begin
+    step_next = step;
+    if (start || (running && last_step)) begin
+      step_next = '0;
+    end else if (running) begin
+      step_next = step + 4'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
@@ -87,18 +97,13 @@ module grid_interp (
       done <= 1'b0;
     end else begin
       done <= running && last_step && head == 3'd7;
+      step <= step_next;
       if (start) begin
         running <= 1'b1;
         head <= '0;
-        step <= '0;
-      end else if (running) begin
-        if (last_step) begin
-          step <= '0;
-          head <= head + 3'd1;
-          running <= head != 3'd7;
-        end else begin
-          step <= step + 4'd1;
-        end
+      end else if (running && last_step) begin
+        head <= head + 3'd1;
+        running <= head != 3'd7;
       end
     end
   end
@@ -148,22 +153,41 @@ module grid_interp (
     end
   end
 
-  assign near_word = head_row[0] ? node_pair[63:32] : node_pair[31:0];
-  assign far_word = head_row[0] ? node_pair[31:0] : node_pair[63:32];
+  // Copy the head's row parity and fractions a cycle late, because the
+  // operands first use them in StepVerticalFirst
+  logic       row_odd;
+  logic [7:0] fraction_y;
+  logic [7:0] fraction_x;
+
+  always_ff @(posedge clk) begin
+    row_odd <= head_row[0];
+    fraction_y <= head_fy;
+    fraction_x <= head_fx;
+  end
+
+  assign near_word = row_odd ? node_pair[63:32] : node_pair[31:0];
+  assign far_word = row_odd ? node_pair[31:0] : node_pair[63:32];
 
   // Choose the lane operands
   // Each axis is interpolated down the column first and then across, which
   // gives the exact bilinear sum because nothing is rounded in between.
-  assign vertical = step >= StepVerticalFirst && step <= StepVerticalLast;
-  assign vertical_b = ~step[0];
+  // Decode the operand selects a cycle ahead, because the step reaches
+  // every bit of both lane operands
+  logic horizontal_b;
+
+  always_ff @(posedge clk) begin
+    vertical     <= step_next >= StepVerticalFirst && step_next <= StepVerticalLast;
+    vertical_b   <= ~step_next[0];
+    horizontal_b <= step_next == StepHorizontalB;
+  end
 
   assign near_value = vertical_b ? near_word[31:16] : near_word[15:0];
   assign far_value = vertical_b ? far_word[31:16] : far_word[15:0];
-  assign hold_value = step == StepHorizontalB ? hold_b : hold_a;
+  assign hold_value = horizontal_b ? hold_b : hold_a;
 
   assign lane_low = vertical ? {{8{near_value[15]}}, near_value} : hold_value;
   assign lane_high = vertical ? {{8{far_value[15]}}, far_value} : result[23:0];
-  assign lane_fraction = vertical ? head_fy : head_fx;
+  assign lane_fraction = vertical ? fraction_y : fraction_x;
 
   // Interpolate low * (256 - f) + high * f as low * 256 + (high - low) * f
   always_ff @(posedge clk) begin

@@ -275,7 +275,8 @@ module mac_lane #(
   // round and saturate
   // The shift is decoded one stage ahead. Overflow is found from the
   // shifted value itself, beside the increment, so that the saturation does
-  // not wait for the carry.
+  // not wait for the carry. The saturation select is applied after the
+  // register, because the overflow reaches all 25 bits.
   logic [6:0]  shift_select;
   logic [40:0] half_shifted;
   logic [39:0] truncated;
@@ -283,6 +284,8 @@ module mac_lane #(
   logic        fits;
   logic        overflow_next;
   logic [40:0] rounded;
+  logic [24:0] unsaturated;
+  logic        negative;
   logic [24:0] saturated;
   logic        overflow;
 
@@ -310,12 +313,17 @@ module mac_lane #(
   always_ff @(posedge clk) begin
     rounded  <= 41'($signed(truncated)) + 41'(round_bit);
     overflow <= overflow_next;
-    if (!overflow_next) begin
-      saturated <= truncated[24:0] + 25'(round_bit);
-    end else if (truncated[39]) begin
-      saturated <= 25'h1000000;
+    unsaturated <= truncated[24:0] + 25'(round_bit);
+    negative <= truncated[39];
+  end
+
+  always_comb begin
+    if (!overflow) begin
+      saturated = unsaturated;
+    end else if (negative) begin
+      saturated = 25'h1000000;
     end else begin
-      saturated <= 25'h0ffffff;
+      saturated = 25'h0ffffff;
     end
   end
 

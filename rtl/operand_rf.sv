@@ -10,9 +10,9 @@ module operand_rf #(
   input  logic [6*LANES-1:0]  write_addr,
   input  logic [25*LANES-1:0] write_data,
   input  logic                load_en,
-  input  logic [5:0]          load_addr,
+  input  logic [WORDS-1:0]    load_word,
   input  logic [24:0]         load_data,
-  input  logic [6*LANES-1:0]  read_addr_a,
+  input  logic [WORDS*LANES-1:0] read_word_a,
   input  logic [6*LANES-1:0]  read_addr_b,
   output logic [25*LANES-1:0] read_data_a,
   output logic [25*LANES-1:0] read_data_b
@@ -108,7 +108,7 @@ module operand_rf #(
     localparam logic [LANES-1:0] WRITERS = writes_mask(w);
 
     always_comb begin
-      hit  = load_en && load_addr == 6'(w);
+      hit  = load_en && load_word[w];
       next = load_data;
       for (int n = 0; n < LANES; n++) begin
         if (WRITERS[n] && write_en[n] && write_addr[6*n +: 6] == 6'(w)) begin
@@ -133,15 +133,21 @@ module operand_rf #(
   end
 
   // read ports, one mux per port
+  // Port A comes with a one-hot word select.
   for (genvar n = 0; n < LANES; n++) begin : g_read
-    logic [5:0] addr_a;
     logic [5:0] addr_b;
     localparam logic [WORDS-1:0] READERS = reads_b_mask(n);
 
-    assign addr_a = read_addr_a[6*n +: 6];
     assign addr_b = read_addr_b[6*n +: 6];
 
-    assign read_data_a[25*n +: 25] = (addr_a < 6'(WORDS)) ? word[addr_a] : 25'd0;
+    always_comb begin
+      read_data_a[25*n +: 25] = 25'd0;
+      for (int w = 0; w < WORDS; w++) begin
+        if (read_word_a[WORDS*n + w]) begin
+          read_data_a[25*n +: 25] = read_data_a[25*n +: 25] | word[w];
+        end
+      end
+    end
 
     always_comb begin
       read_data_b[25*n +: 25] = 25'd0;

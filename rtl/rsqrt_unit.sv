@@ -13,9 +13,19 @@ module rsqrt_unit (
 
   logic        busy;
   logic [3:0]  step;
+  logic [3:0]  step_next;
   logic [24:0] d_reg;
 
   // sequence the steps of one evaluation
+  always_comb begin
+    step_next = step;
+    if (start) begin
+      step_next = 4'd0;
+    end else if (busy) begin
+      step_next = step + 4'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
@@ -23,14 +33,11 @@ module rsqrt_unit (
       done <= 1'b0;
     end else begin
       done <= busy && (step == 4'd10);
+      step <= step_next;
       if (start) begin
         busy <= 1'b1;
-        step <= 4'd0;
-      end else if (busy) begin
-        step <= step + 4'd1;
-        if (step == 4'd10) begin
-          busy <= 1'b0;
-        end
+      end else if (busy && step == 4'd10) begin
+        busy <= 1'b0;
       end
     end
   end
@@ -154,25 +161,32 @@ module rsqrt_unit (
   logic [17:0] t;
   logic [17:0] y1;
 
+  // Decode the operand selects a cycle ahead, because the step reaches
+  // every bit of both multiplier operands
+  logic select_slope;
+  logic select_mant;
+  logic select_t;
+
+  always_ff @(posedge clk) begin
+    select_slope <= step_next == 4'd1;
+    select_mant  <= step_next == 4'd5;
+    select_t     <= step_next == 4'd8;
+  end
+
   always_comb begin
-    case (step)
-      4'd1: begin
-        mul_x = 19'(slope_reg);
-        mul_y = 19'(frac_reg);
-      end
-      4'd5: begin
-        mul_x = 19'(mant >> 6);
-        mul_y = p1;
-      end
-      4'd8: begin
-        mul_x = 19'(y0);
-        mul_y = 19'(t);
-      end
-      default: begin
-        mul_x = 19'(y0);
-        mul_y = 19'(y0);
-      end
-    endcase
+    if (select_slope) begin
+      mul_x = 19'(slope_reg);
+      mul_y = 19'(frac_reg);
+    end else if (select_mant) begin
+      mul_x = 19'(mant >> 6);
+      mul_y = p1;
+    end else if (select_t) begin
+      mul_x = 19'(y0);
+      mul_y = 19'(t);
+    end else begin
+      mul_x = 19'(y0);
+      mul_y = 19'(y0);
+    end
   end
 
   // radix-4 Booth rows of the unsigned operands, reduced to sum and carry

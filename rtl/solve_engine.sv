@@ -47,6 +47,7 @@ module solve_engine #(parameter int LANES = 4) (
 );
 
   localparam int ACCS = (27 + 2 * LANES - 1) / LANES;
+  localparam int RF_WORDS = 46;
 
   localparam logic [3:0] TARGET_RSQRT = 4'd1;
   localparam logic [3:0] TARGET_POSE  = 4'd2;
@@ -54,7 +55,7 @@ module solve_engine #(parameter int LANES = 4) (
 
   // sequencer to lanes
   logic [LANES-1:0]    op_valid;
-  logic [6*LANES-1:0]  op_a_addr;
+  logic [RF_WORDS*LANES-1:0] op_a_word;
   logic [6*LANES-1:0]  op_b_addr;
   logic [3*LANES-1:0]  op_b_select;
   logic [3*LANES-1:0]  op_product_shift;
@@ -95,13 +96,13 @@ module solve_engine #(parameter int LANES = 4) (
   logic        clear_state;
   logic        load_req;
   logic [2:0]  load_kind;
-  logic [3:0]  load_index;
   logic        load_req_next;
   logic [2:0]  load_kind_next;
   logic [3:0]  load_index_next;
+  logic [3:0]  measure_index_next;
   logic [5:0]  load_addr;
   logic        bank_load_en;
-  logic [5:0]  bank_load_addr;
+  logic [RF_WORDS-1:0] bank_load_word;
   logic [24:0] bank_load_data;
   logic        dy_saturated;
   logic        force_resend;
@@ -194,9 +195,18 @@ module solve_engine #(parameter int LANES = 4) (
     end
   end
 
+  // Decode the root's word while the root is formed, since the tag is
+  // held from the start of the unit's evaluation
+  logic [RF_WORDS-1:0] root_word;
+
+  always_ff @(posedge clk) begin
+    root_word <= (root_tag < 6'(RF_WORDS)) ? {{(RF_WORDS-1){1'b0}}, 1'b1} << root_tag : '0;
+  end
+
   solve_seq #(
     .LANES (LANES),
-    .ACCS  (ACCS)
+    .ACCS  (ACCS),
+    .WORDS (RF_WORDS)
   ) u_seq (
     .clk               (clk),
     .rst_n             (rst_n),
@@ -228,10 +238,10 @@ module solve_engine #(parameter int LANES = 4) (
     .clear_state       (clear_state),
     .load_req          (load_req),
     .load_kind         (load_kind),
-    .load_index        (load_index),
     .load_req_next     (load_req_next),
     .load_kind_next    (load_kind_next),
     .load_index_next   (load_index_next),
+    .measure_index_next (measure_index_next),
     .load_addr         (load_addr),
     .dy_saturated      (dy_saturated),
     .result_valid      (result_valid),
@@ -242,7 +252,7 @@ module solve_engine #(parameter int LANES = 4) (
     .force_zero        (force_zero),
     .force_block       (force_block),
     .op_valid          (op_valid),
-    .op_a_addr         (op_a_addr),
+    .op_a_word         (op_a_word),
     .op_b_addr         (op_b_addr),
     .op_b_select       (op_b_select),
     .op_product_shift  (op_product_shift),
@@ -260,7 +270,8 @@ module solve_engine #(parameter int LANES = 4) (
   );
 
   operand_rf #(
-    .LANES (LANES)
+    .LANES (LANES),
+    .WORDS (RF_WORDS)
   ) u_rf (
     .clk         (clk),
     .scan_en     (scan_en),
@@ -268,9 +279,9 @@ module solve_engine #(parameter int LANES = 4) (
     .write_addr  (rf_waddr),
     .write_data  (rf_wdata),
     .load_en     (root_done || bank_load_en),
-    .load_addr   (root_done ? root_tag : bank_load_addr),
+    .load_word   (root_done ? root_word : bank_load_word),
     .load_data   (root_done ? root_value : bank_load_data),
-    .read_addr_a (op_a_addr),
+    .read_word_a (op_a_word),
     .read_addr_b (op_b_addr),
     .read_data_a (read_a),
     .read_data_b (read_b)
@@ -326,7 +337,9 @@ module solve_engine #(parameter int LANES = 4) (
     .tag_out (root_tag)
   );
 
-  state_bank u_bank (
+  state_bank #(
+    .WORDS (RF_WORDS)
+  ) u_bank (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
@@ -344,13 +357,13 @@ module solve_engine #(parameter int LANES = 4) (
     .weight        (weight),
     .load_req      (load_req),
     .load_kind     (load_kind),
-    .load_index    (load_index),
     .load_addr     (load_addr),
     .load_req_next   (load_req_next),
     .load_kind_next  (load_kind_next),
     .load_index_next (load_index_next),
+    .measure_index_next (measure_index_next),
     .rf_load_en    (bank_load_en),
-    .rf_load_addr  (bank_load_addr),
+    .rf_load_word  (bank_load_word),
     .rf_load_data  (bank_load_data),
     .dy_saturated  (dy_saturated),
     .ahead_valid   (ahead_valid),
@@ -387,13 +400,22 @@ module solve_engine #(parameter int LANES = 4) (
   );
 
   // host reads, one cycle after the request
+  // The address is registered first, because it is stable from the cycle
+  // before the read.
+  logic [2:0]  host_axis;
+  logic        host_force_read;
   logic [23:0] host_force;
 
-  assign host_force = force_cmd[24*host_addr[2:0] +: 24];
+  always_ff @(posedge clk) begin
+    host_axis       <= host_addr[2:0];
+    host_force_read <= host_addr[6:4] == 3'd3;
+  end
+
+  assign host_force = force_cmd[24*host_axis +: 24];
 
   always_ff @(posedge clk) begin
     if (host_rd) begin
-      if (host_addr[6:4] == 3'd3) begin
+      if (host_force_read) begin
         host_rdata <= {{8{host_force[23]}}, host_force};
       end else begin
         host_rdata <= bank_host_data;

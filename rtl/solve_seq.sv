@@ -2,7 +2,8 @@
 
 module solve_seq #(
   parameter int LANES = 4,
-  parameter int ACCS  = 8
+  parameter int ACCS  = 8,
+  parameter int WORDS = 46
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -38,11 +39,11 @@ module solve_seq #(
   output logic                clear_state,
   output logic                load_req,
   output logic [2:0]          load_kind,
-  output logic [3:0]          load_index,
   output logic [5:0]          load_addr,
   output logic                load_req_next,
   output logic [2:0]          load_kind_next,
   output logic [3:0]          load_index_next,
+  output logic [3:0]          measure_index_next,
   input  logic                dy_saturated,
   input  logic                result_valid,
   input  logic [3:0]          result_target,
@@ -54,7 +55,7 @@ module solve_seq #(
   output logic                force_block,
   // lane operations
   output logic [LANES-1:0]    op_valid,
-  output logic [6*LANES-1:0]  op_a_addr,
+  output logic [WORDS*LANES-1:0] op_a_word,
   output logic [6*LANES-1:0]  op_b_addr,
   output logic [3*LANES-1:0]  op_b_select,
   output logic [3*LANES-1:0]  op_product_shift,
@@ -521,6 +522,9 @@ module solve_seq #(
   logic [5:0] load_addr_next;
   logic       valid_mask_next;
 
+  // The measurement loads take the head axis from the cycle alone.
+  assign measure_index_next = 4'((cycle - 10'd2) >> 1);
+
   always_comb begin
     load_req_next   = 1'b0;
     load_kind_next  = LOAD_WEIGHT;
@@ -529,7 +533,7 @@ module solve_seq #(
     valid_mask_next = phase == SOLVE && !first_sample && cycle == 10'd1;
     if (phase == SOLVE && cycle >= 10'd2 && cycle < 10'd34) begin
       load_req_next   = 1'b1;
-      load_index_next = 4'((cycle - 10'd2) >> 1);
+      load_index_next = measure_index_next;
       if (cycle[0]) begin
         load_kind_next = LOAD_DY;
         load_addr_next = 6'(DY_BASE) + 6'(load_index_next);
@@ -572,7 +576,6 @@ module solve_seq #(
 
   always_ff @(posedge clk) begin
     load_kind  <= load_kind_next;
-    load_index <= load_index_next;
     load_addr  <= load_addr_next;
   end
 
@@ -637,6 +640,10 @@ module solve_seq #(
   assign column_end   = 6'(2 * column_batches + 23);
   assign chol_running = solve_live && cycle >= 10'(CHOL_START) && cycle < 10'(BACK_START);
 
+  logic column_advance;
+
+  assign column_advance = column_cycle == column_end && column != 3'd5;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       column       <= 3'd0;
@@ -644,11 +651,42 @@ module solve_seq #(
     end else if (!chol_running) begin
       column       <= 3'd0;
       column_cycle <= 6'd0;
-    end else if (column_cycle == column_end && column != 3'd5) begin
+    end else if (column_advance) begin
       column       <= column + 3'd1;
       column_cycle <= 6'd0;
     end else begin
       column_cycle <= column_cycle + 6'd1;
+    end
+  end
+
+  // update step, column_cycle minus the column's first update cycle
+  // It is counted beside column_cycle, because the update operands are
+  // looked up from it in the same cycle.
+  function automatic logic [5:0] step_base(int j);
+    return 6'd0 - 6'(2 * batches(j) + 5);
+  endfunction
+
+  logic [5:0] update_step;
+  logic [5:0] next_step_base;
+
+  always_comb begin
+    next_step_base = step_base(0);
+    for (int j = 1; j < 6; j++) begin
+      if (column + 3'd1 == 3'(j)) begin
+        next_step_base = step_base(j);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_step <= step_base(0);
+    end else if (!chol_running) begin
+      update_step <= step_base(0);
+    end else if (column_advance) begin
+      update_step <= next_step_base;
+    end else begin
+      update_step <= update_step + 6'd1;
     end
   end
 
@@ -897,7 +935,6 @@ module solve_seq #(
     logic [2:0]  ne_row;
     logic [2:0]  ne_col;
     logic [4:0]  measure;
-    logic [5:0]  update_step;
     logic [4:0]  list_index;
     logic [4:0]  chol_entry;
     logic [2:0]  chol_row;
@@ -915,8 +952,6 @@ module solve_seq #(
     assign ne_col        = ENTRY[6*ne_entry +: 3];
     assign measure       = op_window - 5'd1;
     assign update_start  = 6'(2 * column_batches + 5);
-    assign update_step   = column_cycle - update_start;
-    assign list_index    = 5'(CHOL_FIRST[4*(column + 3'd1) +: 4]) + 5'(update_step[5:1]);
     assign chol_entry    = CHOL_LIST[5*list_index +: 5];
     assign chol_row      = ENTRY[6*chol_entry + 3 +: 3];
     assign chol_col      = ENTRY[6*chol_entry +: 3];
@@ -927,6 +962,19 @@ module solve_seq #(
     assign scaling       = chol_running && column_cycle < 6'(2 * column_batches) && scale_task <= 4'd5 - 4'(column);
     assign updating      = chol_running && column != 3'd5 && column_cycle >= update_start
                            && list_index < 5'(CHOL_COUNT);
+
+    // Count the update list index beside update_step
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        list_index <= 5'(CHOL_FIRST[4 +: 4]) + 5'(step_base(0) >> 1);
+      end else if (!chol_running) begin
+        list_index <= 5'(CHOL_FIRST[4 +: 4]) + 5'(step_base(0) >> 1);
+      end else if (column_advance) begin
+        list_index <= 5'(CHOL_FIRST[4*(column + 3'd2) +: 4]) + 5'(next_step_base[5:1]);
+      end else begin
+        list_index <= list_index + 5'(update_step[0]);
+      end
+    end
 
     always_comb begin
       op = '0;
@@ -1099,7 +1147,8 @@ module solve_seq #(
     end
 
     // Register the operation, so that the register-file read selects and the
-    // lane controls leave a flip-flop
+    // lane controls leave a flip-flop. Port A gets its select decoded, because
+    // it reaches every bit of every word.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         op_valid[n] <= 1'b0;
@@ -1109,7 +1158,7 @@ module solve_seq #(
     end
 
     always_ff @(posedge clk) begin
-      op_a_addr[6*n +: 6]        <= op.a_addr;
+      op_a_word[WORDS*n +: WORDS] <= (op.a_addr < 6'(WORDS)) ? {{(WORDS-1){1'b0}}, 1'b1} << op.a_addr : '0;
       op_b_addr[6*n +: 6]        <= op.b_addr;
       op_b_select[3*n +: 3]      <= op.b_select;
       op_product_shift[3*n +: 3] <= op.product_shift;

@@ -1,6 +1,6 @@
 // Engine state bank
 
-module state_bank (
+module state_bank #(parameter int WORDS = 46) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -18,13 +18,13 @@ module state_bank (
   input  logic [135:0] weight,
   input  logic         load_req,
   input  logic [2:0]   load_kind,
-  input  logic [3:0]   load_index,
   input  logic [5:0]   load_addr,
   input  logic         load_req_next,
   input  logic [2:0]   load_kind_next,
   input  logic [3:0]   load_index_next,
+  input  logic [3:0]   measure_index_next,
   output logic         rf_load_en,
-  output logic [5:0]   rf_load_addr,
+  output logic [WORDS-1:0] rf_load_word,
   output logic [24:0]  rf_load_data,
   output logic         dy_saturated,
   input  logic         ahead_valid,
@@ -113,16 +113,26 @@ module state_bank (
     end
   end
 
+  // host selects
+  // The host address is registered here, because it is stable from the
+  // cycle before every host read or write and reaches every word of the bank.
+  logic [11:0] host_half_select;
+  logic [2:0]  host_region;
+  logic        host_high;
+
+  always_ff @(posedge clk) begin
+    host_half_select <= (host_addr[6:4] == 3'd1) ? 12'd1 << host_addr[3:0] : 12'd0;
+    host_region      <= host_addr[6:4];
+    host_high        <= host_addr[0];
+  end
+
   // shared read of pose and references
   // The word is chosen by a one-hot select registered a cycle ahead: an
-  // update from the lane results of the next cycle, or else the next load.
-  // Host reads come only while the engine is idle and select directly.
+  // update from the lane results of the next cycle, the next load, or else
+  // the host's word. Host reads come only while the engine is idle.
   // An update registers its word one cycle before the 48-bit add, and the
   // schedule never puts a load on the cycle in which a result merges.
-  logic [21:0] engine_select;
-  logic [21:0] host_select;
   logic [21:0] bank_select;
-  logic        engine_selected;
   logic [47:0] bank_word;
   logic [47:0] update_word;
   logic        update_hit;
@@ -137,27 +147,20 @@ module state_bank (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      engine_select   <= 22'd0;
-      engine_selected <= 1'b0;
+      bank_select <= 22'd0;
     end else begin
-      engine_select   <= 22'd0;
-      engine_selected <= update_ahead || load_req_next;
+      bank_select <= 22'd0;
       if (update_ahead) begin
-        engine_select[pose_ahead ? 5'd16 + 5'(ahead_index[2:0]) : 5'(ahead_index)] <= 1'b1;
+        bank_select[pose_ahead ? 5'd16 + 5'(ahead_index[2:0]) : 5'(ahead_index)] <= 1'b1;
       end else if (load_req_next && load_kind_next == LOAD_ERROR) begin
-        engine_select[5'd16 + 5'(load_index_next[2:0])] <= 1'b1;
+        bank_select[5'd16 + 5'(load_index_next[2:0])] <= 1'b1;
       end else if (load_req_next) begin
-        engine_select[5'(load_index_next)] <= 1'b1;
+        bank_select[5'(load_index_next)] <= 1'b1;
+      end else begin
+        bank_select[5'd16 + 5'(host_addr[3:1])] <= 1'b1;
       end
     end
   end
-
-  always_comb begin
-    host_select = 22'd0;
-    host_select[5'd16 + 5'(host_addr[3:1])] = 1'b1;
-  end
-
-  assign bank_select = engine_selected ? engine_select : host_select;
 
   always_comb begin
     bank_word = 48'd0;
@@ -172,26 +175,65 @@ module state_bank (
     update_word <= bank_word;
   end
 
-  // load pipeline, stage 0: select operands
+  // load selects, one-hot and registered with the load
   // Host reads share the setpoint and state selects, because they come only
-  // while the engine is idle.
-  logic [3:0]  select_index;
+  // while the engine is idle. The counts and corrections are selected from
+  // the measurement index, which is decoded from the solve cycle alone, and
+  // the correction a cycle early because its negation follows.
+  logic [15:0] load_select;
+  logic [15:0] count_select;
+  logic [15:0] word_select;
+  logic [15:0] head_corr;
+
+  always_ff @(posedge clk) begin
+    load_select  <= 16'd1 << load_index_next;
+    count_select <= 16'd1 << measure_index_next;
+    word_select  <= 16'd1 << (load_req_next ? load_index_next : host_addr[3:0]);
+    head_corr    <= corr[16*measure_index_next +: 16];
+  end
+
+  // load pipeline, stage 0: select operands
   logic [31:0] sp_word;
   logic [24:0] state_word;
   logic [16:0] head_weight;
+  logic [39:0] head_count;
+  logic [24:0] load_cx;
+  logic        axis_valid;
   logic [47:0] load_value;
 
-  assign select_index = load_req ? load_index : host_addr[3:0];
-  assign sp_word      = sp_sample[32*select_index +: 32];
-  assign state_word   = state[select_index];
-  assign head_weight  = weight[17*load_index[3:1] +: 17];
+  always_comb begin
+    sp_word     = 32'd0;
+    state_word  = 25'd0;
+    head_weight = 17'd0;
+    head_count  = 40'd0;
+    load_cx     = 25'd0;
+    for (int k = 0; k < 16; k++) begin
+      if (k < 6 && word_select[k]) begin
+        sp_word = sp_word | sp_sample[32*k +: 32];
+      end
+      if (k < 12 && word_select[k]) begin
+        state_word = state_word | state[k];
+      end
+      if (k < 6 && load_select[k]) begin
+        load_cx = load_cx | cx[k];
+      end
+      if (load_select[k]) begin
+        head_weight = head_weight | weight[17*(k/2) +: 17];
+      end
+      if (count_select[k]) begin
+        head_count = head_count | count_latched[40*k +: 40];
+      end
+    end
+  end
+
+  assign axis_valid = |(ref_valid & load_select);
 
   always_comb begin
     case (load_kind)
-      LOAD_WEIGHT: load_value = ref_valid[load_index] ? 48'(head_weight) : 48'd0;
-      LOAD_DY:     load_value = {count_latched[40*load_index +: 40], 8'd0};
+      LOAD_WEIGHT: load_value = axis_valid ? 48'(head_weight) : 48'd0;
+      LOAD_DY:     load_value = {head_count, 8'd0};
       LOAD_ERROR:  load_value = {{16{sp_word[31]}}, sp_word};
-      LOAD_CX:     load_value = {{23{cx[load_index[2:0]][24]}}, cx[load_index[2:0]]};
+      LOAD_CX:     load_value = {{23{load_cx[24]}}, load_cx};
       LOAD_STATE:  load_value = {{23{state_word[24]}}, state_word};
       default:     load_value = 48'd0;
     endcase
@@ -201,11 +243,11 @@ module state_bank (
   logic        s0_dy;
   logic        s0_active;
   logic        s0_load_ref;
-  logic [3:0]  s0_index;
+  logic [15:0] s0_select;
   logic [5:0]  s0_addr;
-  logic [47:0] s0_plus;
+  logic [48:0] s0_operand;
   logic [16:0] s0_negcorr;
-  logic [47:0] s0_base;
+  logic [48:0] s0_subtrahend;
   logic        s0_carry;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -220,22 +262,22 @@ module state_bank (
   // m / 16 - ref / 16 with a borrow when the low bits of ref exceed 8.
   always_ff @(posedge clk) begin
     s0_dy       <= load_kind == LOAD_DY;
-    s0_active   <= ref_valid[load_index] && head_weight != 17'd0;
-    s0_load_ref <= load_kind == LOAD_DY && (first_sample || !ref_valid[load_index]);
-    s0_index    <= load_index;
+    s0_active   <= axis_valid && head_weight != 17'd0;
+    s0_load_ref <= load_kind == LOAD_DY && (first_sample || !axis_valid);
+    s0_select   <= load_select;
     s0_addr     <= load_addr;
-    s0_plus     <= load_value;
+    s0_operand  <= (load_kind == LOAD_DY) ? {5'd0, load_value[47:4]} : {load_value[47], load_value};
     if (load_kind == LOAD_DY) begin
-      s0_negcorr <= -17'($signed(corr[16*load_index +: 16]));
-      s0_base  <= {4'd0, bank_word[47:4]};
+      s0_negcorr <= -17'($signed(head_corr));
+      s0_subtrahend <= ~{5'd0, bank_word[47:4]};
       s0_carry <= bank_word[3:0] <= 4'd8;
     end else if (load_kind == LOAD_ERROR) begin
       s0_negcorr <= 17'd0;
-      s0_base  <= bank_word;
+      s0_subtrahend <= ~{bank_word[47], bank_word};
       s0_carry <= 1'b1;
     end else begin
       s0_negcorr <= 17'd0;
-      s0_base  <= '1;
+      s0_subtrahend <= 49'd0;
       s0_carry <= 1'b0;
     end
   end
@@ -243,19 +285,15 @@ module state_bank (
   // stage 1: measurement and difference
   // The difference adds three operands through one carry-save row, so that
   // the stage holds a single carry chain. The measurement for a reference
-  // load is formed beside it.
-  logic [47:0] s0_measure;
-  logic [48:0] s0_operand;
+  // load is formed beside it and written a cycle later.
+  logic [43:0] s0_measure;
   logic [48:0] s0_correction;
-  logic [48:0] s0_subtrahend;
   logic [48:0] s0_partial;
   logic [48:0] s0_carries;
   logic [48:0] s0_sum;
 
-  assign s0_measure    = {s0_plus[47:4] + {{27{s0_negcorr[16]}}, s0_negcorr}, 4'd0};
-  assign s0_operand    = s0_dy ? {5'd0, s0_plus[47:4]} : {s0_plus[47], s0_plus};
+  assign s0_measure    = s0_operand[43:0] + {{27{s0_negcorr[16]}}, s0_negcorr};
   assign s0_correction = {{32{s0_negcorr[16]}}, s0_negcorr};
-  assign s0_subtrahend = ~(s0_dy ? {1'b0, s0_base} : {s0_base[47], s0_base});
   assign s0_partial    = s0_operand ^ s0_correction ^ s0_subtrahend;
   assign s0_carries    = {(s0_operand[47:0] & s0_correction[47:0]) | (s0_operand[47:0] & s0_subtrahend[47:0])
                           | (s0_correction[47:0] & s0_subtrahend[47:0]), s0_carry};
@@ -264,8 +302,11 @@ module state_bank (
   logic        s1_valid;
   logic        s1_dy;
   logic        s1_active;
-  logic [5:0]  s1_addr;
+  logic [WORDS-1:0] s1_word;
   logic [48:0] s1_sum;
+  logic        s1_load_ref;
+  logic [15:0] s1_select;
+  logic [43:0] s1_measure;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -278,8 +319,11 @@ module state_bank (
   always_ff @(posedge clk) begin
     s1_dy     <= s0_dy;
     s1_active <= s0_active;
-    s1_addr   <= s0_addr;
+    s1_word   <= (s0_addr < 6'(WORDS)) ? {{(WORDS-1){1'b0}}, 1'b1} << s0_addr : '0;
     s1_sum    <= s0_sum;
+    s1_load_ref <= s0_load_ref;
+    s1_select <= s0_select;
+    s1_measure <= s0_measure;
   end
 
   // stage 2: round, saturate and write
@@ -302,7 +346,7 @@ module state_bank (
   end
 
   assign rf_load_en   = s1_valid;
-  assign rf_load_addr = s1_addr;
+  assign rf_load_word = s1_word;
   assign rf_load_data = (s1_dy && !s1_active) ? 25'd0 : s1_clamped;
   assign dy_saturated = s1_valid && s1_dy && s1_active && s1_overflow;
 
@@ -312,14 +356,12 @@ module state_bank (
   assign bank_sum = update_word + result_addend;
 
   logic        pose_update;
-  logic        host_pose_wr;
   logic [31:0] pose_low_next;
   logic [15:0] pose_high_next;
 
   // Host writes come only while the engine is idle, so the data select
   // needs no per-word priority.
   assign pose_update    = update_hit && pose_hit;
-  assign host_pose_wr   = host_wr && host_addr[6:4] == 3'd1;
   assign pose_low_next  = pose_update ? bank_sum[31:0] : host_wdata;
   assign pose_high_next = pose_update ? bank_sum[47:32] : host_wdata[15:0];
 
@@ -335,14 +377,14 @@ module state_bank (
 
     clock_gate u_low_gate (
       .clk         (clk),
-      .enable      (update_this || (host_pose_wr && host_addr[3:0] == 4'(2 * k))),
+      .enable      (update_this || (host_wr && host_half_select[2 * k])),
       .test_enable (scan_en),
       .gated_clk   (low_clk)
     );
 
     clock_gate u_high_gate (
       .clk         (clk),
-      .enable      (update_this || (host_pose_wr && host_addr[3:0] == 4'(2 * k + 1))),
+      .enable      (update_this || (host_wr && host_half_select[2 * k + 1])),
       .test_enable (scan_en),
       .gated_clk   (high_clk)
     );
@@ -371,9 +413,9 @@ module state_bank (
   logic        ref_update;
   logic [47:0] ref_next;
 
-  assign ref_load   = s0_valid && s0_load_ref;
+  assign ref_load   = s1_valid && s1_load_ref;
   assign ref_update = update_hit && result_target == TARGET_REF;
-  assign ref_next   = ref_load ? s0_measure : bank_sum;
+  assign ref_next   = ref_load ? {s1_measure, 4'd0} : bank_sum;
 
   for (genvar k = 0; k < 16; k++) begin : g_ref
     logic        ref_clk;
@@ -381,7 +423,7 @@ module state_bank (
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      ((ref_load && s0_index == 4'(k)) || (ref_update && result_index == 4'(k) && ref_valid[k])),
+      .enable      ((ref_load && s1_select[k]) || (ref_update && result_index == 4'(k) && ref_valid[k])),
       .test_enable (scan_en),
       .gated_clk   (ref_clk)
     );
@@ -450,8 +492,8 @@ module state_bank (
 
   // host view
   always_comb begin
-    case (host_addr[6:4])
-      3'd1:    host_data = host_addr[0] ? {{16{bank_word[47]}}, bank_word[47:32]} : bank_word[31:0];
+    case (host_region)
+      3'd1:    host_data = host_high ? {{16{bank_word[47]}}, bank_word[47:32]} : bank_word[31:0];
       3'd2:    host_data = sp_word;
       3'd4:    host_data = {{7{state_word[24]}}, state_word};
       default: host_data = 32'd0;
