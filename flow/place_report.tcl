@@ -33,6 +33,19 @@ foreach clock {clk_core clk_host} {
     puts "place_report: [llength $failing] setup endpoints below zero slack on $clock"
 }
 
+# Repair setup on the placed design
+# This is the repair that the clock-tree stage runs. It is applied here to
+# the session's copy only, so that the report shows what the RTL leaves to
+# sizing and buffering. The database on disk is not changed. It must come
+# before the global route below, whose parasitics it would otherwise read.
+repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer,clone,split"
+estimate_parasitics -placement
+puts "place_report: setup after repair_timing, slow corner, functional mode"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -format end -digits 3
+report_design_area
+
 # Estimate congestion with a global route
 # The route is only an estimate here; it is not kept.
 source $::env(PLATFORM_DIR)/fastroute.tcl
@@ -73,14 +86,3 @@ exec klayout -zz -r flow/picture.py -rd boxes=$output/boxes.txt \
     -rd image=$::env(WORK_HOME)/placement.png -rd width=800 >@ stdout 2>@ stderr
 puts "place_report: picture in $::env(WORK_HOME)/placement.png"
 
-# Repair setup on the placed design
-# This is the repair that the clock-tree stage runs. It is applied here to
-# the session's copy only, so that the report shows what the RTL leaves to
-# sizing and buffering. The database on disk is not changed.
-repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer,clone,split"
-estimate_parasitics -placement
-puts "place_report: setup after repair_timing, slow corner, functional mode"
-report_worst_slack -max -digits 3
-report_tns -digits 3
-report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -format end -digits 3
-report_design_area

@@ -2,8 +2,8 @@ Runs
 ====
 
 Each row is one run of the flow. Slack is at the slow corner in functional
-mode (hold: at the slow corner before hold repair), and area is the cell
-area without macros. A dash means the stage was not reached.
+mode, before timing repair (hold: before hold repair), and area is the cell
+area without macros. An empty cell means that the figure was not measured.
 
 .. list-table::
    :header-rows: 1
@@ -52,3 +52,14 @@ area without macros. A dash means the stage was not reached.
      - 
      - 1,170,317
      - place-2.rst
+   * - place-3
+     - LANES 3, selects decoded ahead
+     - placement
+     - 54,900
+     - -3.949 (0.016 after one repair)
+     - -765 (0.000 after one repair)
+     - -0.603
+     - 0
+     - 
+     - 1,196,397
+     - place-3.rst
