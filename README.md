@@ -8,34 +8,36 @@ handover, and runs a 12-state feedback to a six-axis force command. The
 block, `dalby_spc`, is one flat hard block on IHP SG13G2 at 116 MHz with
 nine 512x32 SRAMs, built with OpenROAD-flow-scripts.
 
-![Placed dalby_spc, run place-2](runs/place-2.png)
+![Placed dalby_spc, run place-3](runs/place-3.png)
 
-The picture shows the placed block of run place-2: the four grid-plate
+The picture shows the placed block of run place-3: the four grid-plate
 macro pairs in the corners with their pins facing 90 um channels, the
 coefficient macro at the north centre, and the logic between them.
 
-**Status: not signed off.** The design runs through global placement.
-Placed setup slack at the slow corner is -5.05 ns before timing repair, far
-from the target of -0.43 ns, and the block is about twice its planned size.
-Clock tree, routing, GDS and the full sign-off run have not been done. RTL
-freeze is not declared.
+**Status: not signed off.** The design runs through placement. Placed setup
+slack at the slow corner is +0.016 ns after one pass of the flow's setup
+repair (-3.95 ns before it), and the block is about 1.8 times its planned
+size. Scan stitching, clock tree, routing, GDS, the correlation
+measurements and the full sign-off run have not been done. RTL freeze is
+not declared.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup, slow corner, OCV, 0.26 ns uncertainty | 116 MHz (8.620 ns) | WNS -5.051 ns after placement, before repair | place-2 |
-| clk_host setup | 48 MHz (20.833 ns) | no failing endpoint after placement | place-2 |
-| hold, slow and fast, 50 ps | slack >= 0 | -0.598 ns at slow before hold repair; fast not run | place-2 |
-| strobe-to-command latency | 480 cycles (4 lanes), 600 (3 lanes) | 463 cycles, worst sample, LANES 3 | bench workload |
-| size | about 31,000 cells | 56,392 logic cells | place-2 |
-| utilization | 56% at 1.4:1 | 55.9%, core 2,172.5 x 1,553.6 um | place-2 |
-| global-route overflow | 0 | 0 (estimate on the placed design) | place-2 |
+| clk_core setup after placement, slow corner, OCV, 0.26 ns uncertainty | WNS no worse than -0.43 ns at 116 MHz (8.620 ns) | +0.016 ns after one repair_timing pass, -3.949 ns before | place-3 |
+| clk_host setup | 48 MHz (20.833 ns) | no failing endpoint after placement | place-3 |
+| hold, slow and fast, 50 ps | slack >= 0 | -0.603 ns at slow before hold repair; fast not read | place-3 |
+| strobe-to-command latency | 480 cycles (4 lanes), 600 (3 lanes) | 464 cycles, worst sample, LANES 3 | bench workload |
+| size | about 31,000 cells | about 54,900 logic cells | place-3 |
+| utilization | 56% at 1.4:1 | 56.0%, core 2,187.4 x 1,561.1 um | place-3 |
+| global-route overflow | 0 | 0 (estimate on the placed design) | place-3 |
 | static IR drop | 3% per rail | not measured | |
 | layer R and C before routing against extraction | within 5% | not measured (no routed database) | |
 | global-route slack against extracted slack, 500 endpoints | within 0.25 ns | not measured | |
 | post-route WNS against post-CTS WNS | within the CTS margin | not measured | |
-| sign-off | SIGNOFF PASS | function, design and early checks only | CI |
+| bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | all 7 runs pass; coverage passes; 30 of 30 and 19 of 20 mutants caught | CI |
+| sign-off | SIGNOFF PASS | only lock, design, bench, coverage, mutants and the early checks run (SIGNOFF PARTIAL) | CI |
 
 The run records in `runs/` give the cause and fix behind each figure.
 
@@ -75,11 +77,14 @@ make a link to a scratch folder.
 
 Open items with their figures stand in `signoff/pending`. The main ones:
 
-- Placed timing misses by 5 ns. The remaining paths are decode paths in
-  the state bank, the register file, the head receivers and `csr`
-  (run place-2).
-- The block has 56,400 logic cells against a plan of 31,000. The operand
-  register file and the state bank are most of the excess (run synth-1).
+- Placed timing meets the target only after the flow's setup repair. Before
+  it, the sequencer's decode into its operation registers misses by
+  3.95 ns, and `csr` has decode paths of -1 to -2 ns (run place-3).
+- The block has about 54,900 logic cells against a plan of 31,000. The
+  operand register file and the state bank are most of the excess
+  (runs synth-1 and place-3).
+- One mutant survives: the sequencer's `solve_live` held at 1 in
+  `ne_issuing`, which shows at no port (see the verification page).
 - Scan chains are replaced but not stitched. The clock tree, routing, GDS,
   the correlation measurements and the full sign-off run have not been run.
 - The horizontal Metal5 straps run only over the SRAMs, because pdngen
