@@ -539,7 +539,53 @@ ratio of 1.4:1 (landscape), so its width is sqrt(1.4 A / 0.56) for a total
 area A of cells and macros. The floorplan script computes this from the
 synthesized netlist, so the outline follows the logic. The plan's
 1,880 x 1,340 um assumed 0.6 to 0.77 mm2 of cells. The block as built is
-larger (see the run records), and the outline with it.
+larger, and the outline with it. In run place-3 the cells take 1.196 mm2
+after scan replacement and the core is 2,187.4 x 1,561.1 um at 56.0%, with
+a 10 um margin to the die edge.
+
+.. list-table:: Cell budget per unit (logic cells, ABC buffers left out)
+   :header-rows: 1
+
+   * - Unit
+     - Plan
+     - Synthesized at LANES 3
+   * - operand_rf
+     - 7,000
+     - 13,958
+   * - mac_lane (3)
+     - 8,100
+     - 13,185
+   * - state_bank
+     - 2,000
+     - 9,469
+   * - solve_seq
+     - 3,000
+     - 3,950
+   * - rsqrt_unit
+     - 1,500
+     - 3,538
+   * - head_rx
+     - 2,600
+     - 3,799
+   * - grid_interp
+     - 2,500
+     - 3,741
+   * - handover_seq
+     - 1,500
+     - 2,000
+   * - csr and host_if
+     - 2,500
+     - 2,567
+   * - force_out, wrappers and the rest
+     - 1,900
+     - 2,489
+   * - whole block
+     - 31,000
+     - 58,696
+
+The counts come from ``make units`` on the RTL of run synth-1 at three
+lanes. The later timing work moved the whole block to about 54,900 (run
+place-3).
 
 Plate channels
 ~~~~~~~~~~~~~~
