@@ -49,9 +49,20 @@ place: floorplan
 place-global: floorplan
 	$(ORFS) 3_3_place_gp
 
-cts route final:
-	@echo "$@: this stage is not set up yet"
-	@exit 1
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+# Fill, extraction, final report and GDS
+final: route
+	$(ORFS) finish
+
+# Supply feed points of the SoC model, from the grid
+power-sources: floorplan
+	POWER_DESIGN=$(RESULTS)/2_floorplan.odb POWER_OUTPUT=signoff/power_sources.toml \
+		openroad -exit -no_init -no_splash scripts/power_sources.tcl
 
 # Cell count per unit before flattening
 units: platform inputs

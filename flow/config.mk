@@ -48,6 +48,22 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(FLOW_INPUTS)/flow/post_global_place.tcl
 
+# Clock tree
+# The kit's Liberty allows a fanout of 8, and that binds the tree's leaves.
+# The tree's own timing repair is skipped, because the port budgets follow
+# the built tree: the POST_CTS hook reads the constraints again and repairs.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_INPUTS)/flow/post_cts.tcl
+export DALBY_FLOW_SDC = $(FLOW_INPUTS)/flow.sdc
+export HOLD_SLACK_MARGIN = 0.03
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_INPUTS)/flow/pre_global_route.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
 # Setup margin by stage, from the technology set-up
 ifneq ($(filter do-3_% 3_%,$(MAKECMDGOALS)),)
 export SETUP_SLACK_MARGIN = $(PLACE_SETUP_MARGIN)
@@ -62,7 +78,9 @@ endif
 # Rebuild a stage when one of its own hooks changes
 RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
 $(RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL)
-$(RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
+$(RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_INPUTS)/flow/scan_stitch.tcl $(FLOW_INPUTS)/flow/clock_root.tcl
+$(RESULTS)/4_1_cts.odb: $(POST_CTS_TCL) $(FLOW_INPUTS)/flow/clock_root.tcl
+$(RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL)
 
 # Run one of the project's scripts in the flow's environment
 .PHONY: project-command

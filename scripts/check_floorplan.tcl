@@ -81,6 +81,93 @@ foreach name [lrange $plain_flops 0 9] {
     fail "flip-flop $name was not replaced by a scan flip-flop"
 }
 
+# Check the scan chains
+# Each chain is walked from its scan_in port through SCD and Q, across
+# buffers, to its scan_out port. Chains 0 to 7 are on clk_core and chain 8
+# on clk_host; no chain may end on a synchronizer's first stage, and every
+# scan flip-flop must sit on exactly one chain with its SCE on scan_en.
+source [file join [file dirname [info script]] .. flow clock_root.tcl]
+
+# Find the scan loads behind a net, across buffers
+# It returns the SCD pins' instances and scan_out ports that the net reaches
+# through buffers only. Functional loads, port buffers among them, drop out.
+proc scan_loads {net} {
+    set found {}
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+            lappend found [list port [$bterm getName]]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match sg13g2_sdf* $master] && $pin eq "SCD"} {
+            lappend found [list flop $inst]
+        } elseif {[regexp {^sg13g2_(buf|dlygate)} $master] && $pin eq "A"} {
+            lappend found {*}[scan_loads [[$inst findITerm X] getNet]]
+        }
+    }
+    return $found
+}
+
+set chained [dict create]
+for {set chain 0} {$chain < 9} {incr chain} {
+    set domain [expr {$chain < 8 ? "clk_core" : "clk_host"}]
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        fail "chain $chain has no scan_in port"
+        continue
+    }
+    set net [$port getNet]
+    set length 0
+    set last ""
+    set ended 0
+    while {1} {
+        set loads [scan_loads $net]
+        if {[llength $loads] != 1} {
+            fail "chain $chain has [llength $loads] scan loads after [expr {$last eq "" ? "scan_in" : [$last getName]}]"
+            break
+        }
+        lassign [lindex $loads 0] kind next
+        if {$kind eq "port"} {
+            if {$next ne "scan_out\[$chain\]"} {
+                fail "chain $chain ends on $next"
+            }
+            set ended 1
+            break
+        }
+        if {[dict exists $chained [$next getName]]} {
+            fail "chain $chain loops back to [$next getName]"
+            break
+        }
+        dict set chained [$next getName] $chain
+        set root [lindex [clock_root [[$next findITerm CLK] getNet]] 0]
+        if {$root ne $domain} {
+            fail "chain $chain on $domain holds [$next getName] clocked from '$root'"
+        }
+        set enable [[$next findITerm SCE] getNet]
+        if {$enable eq "NULL" || [lindex [clock_root $enable] 0] ne "scan_en"} {
+            fail "SCE of [$next getName] is not driven from scan_en"
+        }
+        set last $next
+        incr length
+        set net [[$next findITerm Q] getNet]
+    }
+    if {!$ended} {
+        fail "chain $chain does not reach scan_out\[$chain\]"
+    } elseif {$last ne "" && [string match {*.first$*} [$last getName]]} {
+        fail "chain $chain ends on the synchronizer stage [$last getName]"
+    }
+    puts "check_floorplan: chain $chain on $domain, $length scan flip-flops"
+}
+if {[dict size $chained] != $scan_flops} {
+    fail "[expr {$scan_flops - [dict size $chained]}] scan flip-flops are on no chain"
+}
+
 # Check the macro arrangement
 # Plate pairs stack in the corners, even macro above odd, R0 over MX, with
 # pin edges facing across a 90 um channel. The coefficient macro sits in R0

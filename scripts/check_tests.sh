@@ -55,6 +55,9 @@ fi
 log=$log_dir/check_floorplan.log
 expect "$log" "utilization .* is off" "utilization"
 expect "$log" "was not replaced by a scan flip-flop" "scan replacement"
+expect "$log" "chain 0 ends on the synchronizer stage" "chain end"
+expect "$log" "SCE of u_csr.u_request_sync.first" "scan enable"
+expect "$log" "chain 1 has no scan_in port" "chain count"
 expect "$log" "not R0 or MX" "macro orientation"
 expect "$log" "plate 0 pins do not face each other" "plate pairs"
 expect "$log" "u_coef is not at the north edge" "coefficient macro"

@@ -206,22 +206,27 @@ ROW ROW_197 CoreSite 10080 756000 FS DO 2000 BY 1 STEP 480 0 ;
 ROW ROW_198 CoreSite 10080 759780 N DO 2000 BY 1 STEP 480 0 ;
 ROW ROW_199 CoreSite 10080 763560 FS DO 2000 BY 1 STEP 480 0 ;
 
-COMPONENTS 6 ;
+COMPONENTS 7 ;
 - u_map0_even.u_macro RM_IHPSG13_1P_512x32_c2_bm_bist + FIXED ( 10080 400000 ) E ;
 - u_map0_odd.u_macro RM_IHPSG13_1P_512x32_c2_bm_bist + FIXED ( 100080 300000 ) N ;
 - u_coef.u_macro RM_IHPSG13_1P_512x32_c2_bm_bist + PLACED ( 560000 100000 ) FS ;
 - u_head_rx.head_valid_q sg13g2_dfrbpq_1 + PLACED ( 700000 600000 ) N ;
 - u_head_rx.head_buffer sg13g2_buf_1 + PLACED ( 720000 600000 ) N ;
 - u_head_rx.reset_tie sg13g2_tiehi + PLACED ( 740000 600000 ) N ;
+- u_csr.u_request_sync.first$_DFF_P_ sg13g2_sdfrbpq_1 + PLACED ( 760000 600000 ) N ;
 END COMPONENTS
 
-PINS 4 ;
+PINS 6 ;
 - head_valid + NET head_valid + DIRECTION INPUT + USE SIGNAL
   + LAYER Metal2 ( -150 -500 ) ( 150 500 ) + PLACED ( 800000 799500 ) N ;
 - force_valid + NET force_valid + DIRECTION OUTPUT + USE SIGNAL
   + LAYER TopMetal2 ( -1000 -1000 ) ( 1000 1000 ) + PLACED ( 999000 400000 ) N ;
 - clk_core + NET clk_core + DIRECTION INPUT + USE SIGNAL
   + LAYER Metal3 ( -500 -150 ) ( 500 150 ) + PLACED ( 500 400000 ) N ;
+- scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
+  + LAYER Metal2 ( -150 -500 ) ( 150 500 ) + PLACED ( 760000 500 ) N ;
+- scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
+  + LAYER Metal2 ( -150 -500 ) ( 150 500 ) + PLACED ( 770000 500 ) N ;
 - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
   + LAYER TopMetal2 ( -1000 -1000 ) ( 1000 1000 ) + FIXED ( 500000 400000 ) N ;
 END PINS
@@ -233,12 +238,14 @@ SPECIALNETS 2 ;
   + ROUTED Metal2 2000 + SHAPE STRIPE ( 520000 10000 ) ( 520000 790000 ) ;
 END SPECIALNETS
 
-NETS 5 ;
+NETS 7 ;
 - head_valid ( PIN head_valid ) ( u_head_rx.head_buffer A ) ;
 - head_buffered ( u_head_rx.head_buffer X ) ( u_head_rx.head_valid_q D ) ;
-- clk_core ( PIN clk_core ) ( u_head_rx.head_valid_q CLK ) ;
+- clk_core ( PIN clk_core ) ( u_head_rx.head_valid_q CLK ) ( u_csr.u_request_sync.first$_DFF_P_ CLK ) ;
 - reset_high ( u_head_rx.reset_tie L_HI ) ( u_head_rx.head_valid_q RESET_B ) ;
 - force_valid ( u_head_rx.head_valid_q Q ) ( PIN force_valid ) ;
+- scan_in[0] ( PIN scan_in[0] ) ( u_csr.u_request_sync.first$_DFF_P_ SCD ) ;
+- scan_out[0] ( u_csr.u_request_sync.first$_DFF_P_ Q ) ( PIN scan_out[0] ) ;
 END NETS
 
 END DESIGN

@@ -1,0 +1,113 @@
+# Scan chain stitching
+
+source [file join [file dirname [info script]] clock_root.tcl]
+
+# Net behind an input port's buffer, or the port's own net
+proc scan_port_net {block name} {
+    set net [[$block findBTerm $name] getNet]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            return [[$inst findITerm X] getNet]
+        }
+    }
+    return $net
+}
+
+set block [ord::get_db_block]
+set chain_count(clk_core) 8
+set chain_count(clk_host) 1
+set first_port(clk_core) 0
+set first_port(clk_host) 8
+
+# Sort the scan flip-flops by clock domain
+set flops(clk_core) {}
+set flops(clk_host) {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} {
+        continue
+    }
+    set domain [lindex [clock_root [[$inst findITerm CLK] getNet]] 0]
+    if {![info exists flops($domain)]} {
+        error "scan: [$inst getName] is clocked from '$domain', which has no chain"
+    }
+    lassign [$inst getLocation] x y
+    lappend flops($domain) [list $inst $x $y]
+}
+
+set scan_enable [scan_port_net $block scan_en]
+set report {}
+
+foreach domain {clk_core clk_host} {
+    set count $chain_count($domain)
+    set total [llength $flops($domain)]
+    puts "scan: $domain has $total flip-flops in $count chains"
+
+    # Cut the domain into vertical strips of equal count
+    # Each strip is one chain, walked up and down in columns 40 um wide so
+    # that neighbouring flip-flops follow each other.
+    set by_x [lsort -integer -index 1 $flops($domain)]
+    set column [expr {[ord::microns_to_dbu 40.0]}]
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set start [expr {$chain * $total / $count}]
+        set end [expr {($chain + 1) * $total / $count - 1}]
+        set strip {}
+        foreach entry [lrange $by_x $start $end] {
+            lassign $entry inst x y
+            set band [expr {$x / $column}]
+            set key [expr {$band % 2 ? -$y : $y}]
+            lappend strip [list $inst $band $key]
+        }
+        set ordered {}
+        foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $strip]] {
+            lappend ordered [lindex $entry 0]
+        }
+
+        # Keep a synchronizer's first stage off the chain's end
+        # Crossing checks reject a chain that ends on one.
+        set last [expr {[llength $ordered] - 1}]
+        while {[string match {*.first$*} [[lindex $ordered $last] getName]]} {
+            incr last -1
+        }
+        set tail [lindex $ordered $last]
+        set ordered [lreplace $ordered $last $last]
+        lappend ordered $tail
+
+        # Connect scan enable and the scan data path
+        set port [expr {$first_port($domain) + $chain}]
+        set previous [scan_port_net $block "scan_in\[$port\]"]
+        foreach inst $ordered {
+            [$inst findITerm SCE] connect $scan_enable
+            [$inst findITerm SCD] connect $previous
+            set previous [[$inst findITerm Q] getNet]
+        }
+
+        # Move scan_out from its tie cell to the last Q
+        set bterm [$block findBTerm "scan_out\[$port\]"]
+        set old_net [$bterm getNet]
+        foreach iterm [$old_net getITerms] {
+            set inst [$iterm getInst]
+            if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+                odb::dbInst_destroy $inst
+            } else {
+                error "scan: scan_out\[$port\] drives [$inst getName], expected a tie cell only"
+            }
+        }
+        $bterm disconnect
+        odb::dbNet_destroy $old_net
+        $bterm connect $previous
+
+        puts "scan: chain $port on $domain, [llength $ordered] flip-flops, ends on [[lindex $ordered end] getName]"
+        lappend report "chain $port $domain [llength $ordered]"
+        foreach inst $ordered {
+            lappend report "  [$inst getName]"
+        }
+    }
+}
+
+# Write the chain order for the scan-shift simulation
+set chain_file [file join $::env(REPORTS_DIR) scan_chains.txt]
+set handle [open $chain_file w]
+puts $handle [join $report \n]
+close $handle
+puts "scan: chain order written to $chain_file"
