@@ -1,5 +1,5 @@
 # Dalby-SPC sign-off configuration
-include = "signoff/dalby_spc.limits.toml"
+include = ["signoff/dalby_spc.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -37,3 +37,37 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
+
+# Register-port handshake between clk_host and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_if.core_req", "u_csr.port_ack", "u_csr.port_ready"]
+reason = "request, acknowledge and core-ready status pass two-flop synchronizers in the receiving domain"
+
+# Words that the receiving side copies only after the synchronized handshake
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_if.core_addr", "u_host_if.core_we", "u_host_if.core_wdata"]
+to = ["u_csr.copy_addr", "u_csr.copy_we", "u_csr.engine_wdata"]
+reason = "clk_core copies address, direction and data only once the synchronized request is high, and the host holds them until the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.port_rdata", "u_csr.port_err"]
+to = ["u_host_if.reg_rdata", "u_host_if.reg_err"]
+reason = "clk_host takes read data and error only after the synchronized acknowledge, and clk_core holds them until the next request"
+
+# Reset release
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_core_sync_reset.first", "u_core_reset.first", "u_core_reset.second"]
+reason = "the core reset asserts at once and releases through clk_core synchronizers"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_host_n"]
+to = ["u_host_reset.first", "u_host_reset.second", "u_csr.u_host_reset_sync.first"]
+reason = "the host reset asserts at once and releases through a clk_host synchronizer, and enters clk_core through a synchronizer of its own"
