@@ -80,8 +80,22 @@ Chains 0 to 7 run on clk_core and chain 8 on clk_host.
 Power
 -----
 
-The block's supply pins are its vertical TopMetal1 straps (VDD and VSS).
-The SRAM array supply joins VDD inside the block. TopMetal2 is left free for
-the SoC's supply, which must connect down to every TopMetal1 strap. The
-static IR-drop limit of 3% per rail (36 mV) is the block's share, measured
-with the feed points modelled on its TopMetal1 pins.
+The block's supply pins are its vertical TopMetal1 straps (VDD and VSS),
+2.2 um wide on a 75.6 um pitch. The SRAM array supply joins VDD inside the
+block. TopMetal2 is left free for the SoC's supply, which must connect down
+to every TopMetal1 strap.
+
+The static IR-drop limit of 3% per rail (36 mV) is the block's share of the
+SoC budget. The drop is measured against this model of the SoC feed:
+
+* The SoC runs horizontal TopMetal2 straps, one VDD and VSS pair every
+  150 um of height, from 75 um above the block's lower edge.
+* Each strap connects down to every TopMetal1 strap of its net that it
+  crosses, and each crossing is one feed point (290 per rail).
+* The SoC grid above the feed points is ideal, so its own drop comes on
+  top of the block's and must fit the rest of the SoC budget.
+
+``make power-sources`` writes these points from the block's grid into
+``signoff/power_sources.toml``. If your grid differs, for example with a
+wider strap pitch, the block's drop must be measured again with your feed
+points.
