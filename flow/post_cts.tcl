@@ -17,7 +17,7 @@ set register_sum 0.0
 set register_count 0
 foreach pin [get_pins -hierarchical */CLK] {
     set inst [[sta::sta_to_db_pin $pin] getInst]
-    if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
         continue
     }
     set arrival [get_property $pin arrival_max_rise]

@@ -36,6 +36,7 @@ foreach inst [$block getInsts] {
 }
 
 set scan_enable [scan_port_net $block scan_en]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 set report {}
 
 foreach domain {clk_core clk_host} {
@@ -82,10 +83,12 @@ foreach domain {clk_core clk_host} {
             set previous [[$inst findITerm Q] getNet]
         }
 
-        # Move scan_out from its tie cell to the last Q
+        # Drive scan_out from the last Q through a buffer
+        # The port's tie cell goes. The buffer stands at the last flip-flop,
+        # and legalization and repair after this hook place and size it.
         set bterm [$block findBTerm "scan_out\[$port\]"]
-        set old_net [$bterm getNet]
-        foreach iterm [$old_net getITerms] {
+        set port_net [$bterm getNet]
+        foreach iterm [$port_net getITerms] {
             set inst [$iterm getInst]
             if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
                 odb::dbInst_destroy $inst
@@ -93,9 +96,11 @@ foreach domain {clk_core clk_host} {
                 error "scan: scan_out\[$port\] drives [$inst getName], expected a tie cell only"
             }
         }
-        $bterm disconnect
-        odb::dbNet_destroy $old_net
-        $bterm connect $previous
+        set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$port"]
+        $buffer setLocation {*}[[lindex $ordered end] getLocation]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm X] connect $port_net
 
         puts "scan: chain $port on $domain, [llength $ordered] flip-flops, ends on [[lindex $ordered end] getName]"
         lappend report "chain $port $domain [llength $ordered]"
