@@ -21,8 +21,8 @@ CI_TARGETS += ci-function ci-flow ci-early
 
 .DEFAULT_GOAL := ci-flow
 
-.PHONY: ci ci-function ci-early bench ci-flow platform inputs synth units floorplan place place-global \
-	place-report cts route final check-flow check-floorplan check-tests clean-flow
+.PHONY: ci ci-function ci-early bench ci-flow platform inputs synth units floorplan place place-global views power-sources \
+	place-report cts route final signoff corr-rc corr-slack corr-stages clock-skew utilization corr-tests check-flow check-floorplan check-tests clean-flow
 
 ci: $(CI_TARGETS)
 
@@ -58,6 +58,59 @@ route: cts
 # Fill, extraction, final report and GDS
 final: route
 	$(ORFS) finish
+
+# Hand-off views: Liberty per corner, LEF, netlist, SDC, SPEF and GDS
+views: final
+	for corner in slow typ fast; do \
+		$(RUN)"VIEW_CORNER=$$corner VIEW_DIR=$(BUILD)/views openroad -exit -no_init -no_splash flow/views.tcl"; \
+	done
+
+# Correlation of the estimates with extraction, on the routed block
+corr-rc:
+	$(RUN)"openroad -exit -no_init -no_splash -threads 1 scripts/rc_fit.tcl"
+
+corr-slack:
+	$(RUN)"CORR_MODE=func openroad -exit -no_init -no_splash -threads 2 scripts/slack_correlation.tcl"
+	$(RUN)"CORR_MODE=shift openroad -exit -no_init -no_splash -threads 2 scripts/slack_correlation.tcl"
+
+corr-stages:
+	$(RUN)"tclsh scripts/stage_margin.tcl"
+
+# Clock arrival and skew after the tree and after routing
+clock-skew:
+	$(RUN)"openroad -exit -no_init -no_splash -threads 1 scripts/clock_skew.tcl"
+	$(RUN)"CORR_DESIGN=$(RESULTS)/6_final.odb CORR_SPEF=$(RESULTS)/6_final.spef openroad -exit -no_init -no_splash -threads 1 scripts/clock_skew.tcl"
+
+# Utilization and outline of the placed block
+utilization:
+	$(RUN)"openroad -exit -no_init -no_splash -threads 1 scripts/utilization.tcl"
+
+# Each correlation, skew and outline script must fail on its bad input
+corr-tests:
+	! $(RUN)"CORR_SETRC=tests/cases/bad_corr_setrc.tcl openroad -exit -no_init -no_splash scripts/rc_fit.tcl"
+	! CORR_SLACKS=tests/cases/bad_corr_slacks.txt CORR_COUNT=10 tclsh scripts/slack_correlation.tcl
+	! CORR_STAGES=tests/cases/bad_corr_stages.txt tclsh scripts/stage_margin.tcl
+	! (set -a; . tests/cases/bad_skew_lead.env; set +a; $(RUN)"openroad -exit -no_init -no_splash scripts/clock_skew.tcl")
+	! $(RUN)"CORR_SETTINGS=tests/cases/bad_util_settings.env CORR_DESIGN=$(RESULTS)/4_cts.odb openroad -exit -no_init -no_splash scripts/utilization.tcl"
+	@echo "corr-tests: every script failed on its bad input"
+
+# Full sign-off: the block to GDS, the hand-off views, the project's own
+# checks and the sign-off command. Every check runs, and the target fails
+# if any of them failed.
+OWN_CHECKS := scan-shift four-state corr-rc corr-slack corr-stages clock-skew utilization corr-tests check-tests
+
+signoff: views
+	status=0; \
+	for check in $(OWN_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check > $(BUILD)/$$check.log 2>&1; then \
+			echo "signoff: $$check passed"; \
+		else \
+			echo "signoff: $$check FAILED (log in $(BUILD)/$$check.log)"; \
+			status=1; \
+		fi; \
+	done; \
+	signoff run signoff/dalby_spc.toml --out $(BUILD)/signoff/dalby_spc || status=1; \
+	exit $$status
 
 # Supply feed points of the SoC model, from the grid
 power-sources: floorplan

@@ -64,6 +64,9 @@ export HOLD_SLACK_MARGIN = 0.03
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_INPUTS)/flow/pre_global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
+# Timing repair on the routed block, on extracted wires
+export POST_DETAIL_ROUTE_TCL = $(FLOW_INPUTS)/flow/post_route_eco.tcl
+
 # Setup margin by stage, from the technology set-up
 ifneq ($(filter do-3_% 3_%,$(MAKECMDGOALS)),)
 export SETUP_SLACK_MARGIN = $(PLACE_SETUP_MARGIN)
@@ -81,6 +84,7 @@ $(RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL)
 $(RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_INPUTS)/flow/scan_stitch.tcl $(FLOW_INPUTS)/flow/clock_root.tcl
 $(RESULTS)/4_1_cts.odb: $(POST_CTS_TCL) $(FLOW_INPUTS)/flow/clock_root.tcl
 $(RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL)
+$(RESULTS)/5_2_route.odb: $(POST_DETAIL_ROUTE_TCL)
 
 # Run one of the project's scripts in the flow's environment
 .PHONY: project-command
