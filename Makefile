@@ -22,7 +22,7 @@ CI_TARGETS += ci-function ci-flow ci-early
 .DEFAULT_GOAL := ci-flow
 
 .PHONY: ci ci-function ci-early bench ci-flow platform inputs synth units floorplan place place-global views power-sources \
-	place-report cts route final signoff corr-rc corr-slack corr-stages clock-skew utilization corr-tests check-flow check-floorplan check-tests clean-flow
+	place-report cts route final signoff scan-shift four-state simulation-tests corr-rc corr-slack corr-stages clock-skew utilization corr-tests check-flow check-floorplan check-tests clean-flow
 
 ci: $(CI_TARGETS)
 
@@ -65,6 +65,20 @@ views: final
 		$(RUN)"VIEW_CORNER=$$corner VIEW_DIR=$(BUILD)/views openroad -exit -no_init -no_splash flow/views.tcl"; \
 	done
 
+# Scan shift through every chain, and four-state reset, on the routed netlist
+SCAN_CHAINS := $(FLOW_BUILD)/reports/ihp-sg13g2/dalby_spc/base/scan_chains.txt
+
+scan-shift:
+	bash scripts/scan_shift.sh $(RESULTS)/6_final.v $(SCAN_CHAINS) $(BUILD)/scan
+
+four-state:
+	bash scripts/four_state.sh $(RESULTS)/6_final.v $(BUILD)/four_state
+
+# Each simulation must fail on its bad input
+simulation-tests:
+	bash scripts/scan_shift.sh --self-test $(RESULTS)/6_final.v $(SCAN_CHAINS) $(BUILD)/scan_self_test
+	bash scripts/four_state.sh --self-test $(RESULTS)/6_final.v $(BUILD)/four_state_self_test
+
 # Correlation of the estimates with extraction, on the routed block
 corr-rc:
 	$(RUN)"openroad -exit -no_init -no_splash -threads 1 scripts/rc_fit.tcl"
@@ -97,7 +111,7 @@ corr-tests:
 # Full sign-off: the block to GDS, the hand-off views, the project's own
 # checks and the sign-off command. Every check runs, and the target fails
 # if any of them failed.
-OWN_CHECKS := scan-shift four-state corr-rc corr-slack corr-stages clock-skew utilization corr-tests check-tests
+OWN_CHECKS := scan-shift four-state simulation-tests corr-rc corr-slack corr-stages clock-skew utilization corr-tests check-tests
 
 signoff: views
 	status=0; \

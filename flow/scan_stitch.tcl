@@ -14,6 +14,16 @@ proc scan_port_net {block name} {
     return $net
 }
 
+# Whether a flip-flop's reset pin is held by a tie cell
+proc reset_tied {inst} {
+    foreach iterm [[[$inst findITerm RESET_B] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set block [ord::get_db_block]
 set chain_count(clk_core) 8
 set chain_count(clk_host) 1
@@ -64,10 +74,12 @@ foreach domain {clk_core clk_host} {
             lappend ordered [lindex $entry 0]
         }
 
-        # Keep a synchronizer's first stage off the chain's end
-        # Crossing checks reject a chain that ends on one.
+        # End the chain on a flip-flop with a functional reset
+        # scan_out is then known after reset in functional mode. Crossing
+        # checks also reject a chain that ends on a synchronizer's first stage.
         set last [expr {[llength $ordered] - 1}]
-        while {[string match {*.first$*} [[lindex $ordered $last] getName]]} {
+        while {[string match {*.first$*} [[lindex $ordered $last] getName]]
+                || [reset_tied [lindex $ordered $last]]} {
             incr last -1
         }
         set tail [lindex $ordered $last]
