@@ -264,3 +264,43 @@ later sample writes those register-file words and clears those accumulators
 before it reads them. This rests on reading the RTL and on identical logs of
 the workload, review and reset_both runs with and without the mutant. No
 proof was run, so it stays listed as a survivor.
+
+Netlist simulations
+-------------------
+
+Two short Icarus runs check the routed netlist where the testbench does
+not reach. Both read the kit's cell and SRAM models with ``-DFUNCTIONAL``
+from the PDK and copy the cell models into the build folder, where every
+flip-flop output gets a delay of 100 ps. Without that delay Icarus loses bits
+behind the clock tree, because the models have no other delays. Shift hold
+timing is therefore left to static timing. A physical-only cell without a
+model gets an empty stub only if none of its instances is connected.
+
+``make scan-shift`` runs ``scripts/scan_shift.sh`` on ``6_final.v`` and the
+chain order that the stitch writes (``scan_chains.txt``). Both clocks run at
+40 ns with ``test_mode`` and ``scan_en`` at 1. Each chain takes its own
+stretch of a pseudo-random sequence for twice the longest chain plus 64
+cycles. A chain passes only if ``scan_out`` repeats its sequence after
+exactly the chain's length, every unloaded bit is right, and every
+flip-flop holds the right bit after each of the last 32 edges. The script
+also checks the chain file against the netlist: nine chains, the right
+domain for each, and every scan flip-flop on exactly one chain.
+
+``make four-state`` runs ``scripts/four_state.sh``. Every flip-flop starts
+unknown, both clocks run at their functional periods, and both resets are
+held for 10 clk_host cycles and released. Forty clk_host cycles later the
+host reads ``ID`` as the first access. ``force_valid``, ``sp_ready``,
+``force_cmd``, ``reg_ack``, ``reg_err`` and every ``scan_out`` bit must be
+known in every cycle after the release, and ``reg_rdata`` whenever
+``reg_ack`` is high.
+
+``make simulation-tests`` shows each run failing on a bad input. The scan
+self-test ties the scan data input of ``u_host_if.pin_wdata[25]`` to 0 with
+``tests/cases/bad_scan_cut_host_chain.sed``, and the clk_host chain must
+fail while the other eight pass. The four-state self-test never asserts
+``rst_host_n`` (``tests/cases/bad_four_state_no_host_reset.args``), and
+``reg_ack`` must be unknown.
+
+The four-state run is idle apart from the one read. It sends no strobe,
+sample or SRAM traffic and does not exercise each reset alone, which the
+testbench's reset runs cover on the RTL.

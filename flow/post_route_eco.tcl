@@ -7,6 +7,9 @@
 # and the fast corner with 0.88 times it, and so does this repair.
 set eco_dir $::env(RESULTS_DIR)
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Keep the routed database as it stands before the repair
+write_db $eco_dir/5_2_route_before_eco.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 adjust_rc -cc_factor 1.12 -gndc_factor 1.12
@@ -61,7 +64,16 @@ foreach net [$block getNets] {
         set inst [$iterm getInst]
         lappend signature [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]
     }
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [lsort $signature]} {
+    # Route nets on SRAM and block pins again too
+    # The router cannot read back its own off-grid access wires to those
+    # pins (DRT-1010, non-orthogonal wire).
+    set edge_pin [expr {[llength [$net getBTerms]] > 0}]
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set edge_pin 1
+        }
+    }
+    if {!$edge_pin && [dict exists $pins_before $name] && [dict get $pins_before $name] eq [lsort $signature]} {
         continue
     }
     set wire [$net getWire]
