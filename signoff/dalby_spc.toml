@@ -71,3 +71,15 @@ modes = ["func"]
 from = ["rst_host_n"]
 to = ["u_host_reset.first", "u_host_reset.second", "u_csr.u_host_reset_sync.first"]
 reason = "the host reset asserts at once and releases through a clk_host synchronizer, and enters clk_core through a synchronizer of its own"
+
+# Scan ports in functional mode: half the period of their chain's clock,
+# from the specification
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_pct = [0.0, 50.0]
