@@ -2,8 +2,9 @@ Runs
 ====
 
 Each row is one run of the flow. Slack is at the slow corner in functional
-mode, before timing repair (hold: before hold repair), and area is the cell
-area without macros. An empty cell means that the figure was not measured.
+mode, before timing repair (hold: before hold repair) up to placement, and
+as sign-off extracts it once the block is routed. Area is the cell area
+without macros. An empty cell means that the figure was not measured.
 
 .. list-table::
    :header-rows: 1
@@ -63,3 +64,14 @@ area without macros. An empty cell means that the figure was not measured.
      - 
      - 1,196,397
      - place-3.rst
+   * - route-1
+     - LANES 3, frozen
+     - GDS and full sign-off
+     - 54,900
+     - -8.251 (sign-off, extracted)
+     - -552 (sign-off, extracted)
+     - -0.657 slow, -0.624 fast (sign-off)
+     - 0
+     - 0 router markers
+     - 1,196,397 before repair; 61.6% utilization routed
+     - route-1.rst
