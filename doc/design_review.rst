@@ -92,7 +92,9 @@ Plan review
        too. Address, data, read-data and error hold registers have no reset.
      - ``reset_core`` (core reset at each cycle offset of a map write, then
        read-back of the neighbouring words)
-     - passed; four-state simulation not run
+     - passed; the four-state simulation of route-1 failed on scan_out
+       only (chains ended on flip-flops without reset), with every reset
+       released from an unknown start
    * - 9
      - A 60 um plate channel is 66% full with the pair's registers, delay
        cells and ties before any clock buffer, and the platform's 40 um
@@ -102,7 +104,9 @@ Plan review
        SRAM clocks about 0.4 ns early, halos set by the floorplan script.
      - placement run: channel check of the floorplan script; zero
        global-route overflow at the channel mouths
-     - channel check passed; no overflow in the global-route estimate of place-2; routing not run
+     - channel check passed; no global-route overflow in route-1, which
+       routed with no router marker; SRAM clocks 0.26 to 0.40 ns ahead
+       after the tree (route-1)
    * - 10
      - A ceiling of 62,000 cells lets the size check pass up to 93,000, and
        the latency figure comes from one run only.
