@@ -10,8 +10,10 @@ set results $::env(RESULTS_DIR)
 set platform $::env(PLATFORM_DIR)/lib
 
 # Read the corner's libraries and the routed block
-read_liberty [glob $platform/sg13g2_stdcell_${corner}_*.lib]
-read_liberty [glob $platform/RM_IHPSG13_1P_512x32_c2_bm_bist_${corner}_*.lib]
+set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+read_liberty $platform/sg13g2_stdcell_$cell_corner.lib
+read_liberty $platform/RM_IHPSG13_1P_512x32_c2_bm_bist_$sram_corner.lib
 read_db $results/6_final.odb
 read_spef $results/6_final.spef
 
