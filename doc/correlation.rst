@@ -654,6 +654,26 @@ Each script fails on a bad input kept in ``tests/cases/``:
 The slack and stage lists are judged by ``tclsh`` alone. A missing database,
 SPEF or setting ends every script with FAIL.
 
+Technology set-up after route-1
+-------------------------------
+
+``flow/platform.tcl`` now writes the fitted values of this page for Metal1
+to Metal5 and Via1 to Via4, and the mean of Metal2 and Metal3 as the plain
+wire RC that placement uses. The top vias keep the kit's values, because no
+signal net uses them.
+
+The same run showed nets detoured in global routing. With the fitted RC on
+route-1's clock-tree database and before repair, the global-route
+derating of 0.65 on Metal2 and 0.5 on Metal3 gave -8.83 ns of setup slack
+(TNS -836 ns) and 7.97 m of wire, and 0.45 and 0.35 gave -1.55 ns
+(TNS -57 ns) and 7.39 m, both with no overflow. The set-up takes 0.45 and
+0.35.
+
+The routed block is now repaired once more on its own extraction, scaled to
+the sign-off RC corners (capacitance times 1.12 at slow and 0.88 at fast),
+before fill. The stage margins stay as they were until a run with the fitted
+RC measures the deltas.
+
 What was not measured
 ---------------------
 
