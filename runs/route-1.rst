@@ -37,10 +37,14 @@ six-load clock net of the register file came out at 0.69 pF.
 Sign-off
 --------
 
-``signoff run`` (signoff 1.6d) passed lock, design, size, structure, bench,
+``signoff run`` (signoff 1.6d) ended with SIGNOFF FAIL: 24 checks passed
+and rtl, slack, clocks, electrical, sdc and record failed. Its figures
+include 52.0 mW of power in the workload and a die of 3.49 mm2. It passed lock, design, size, structure, bench,
 antenna, crossings, placement, equiv, grid, coverage, macros, parasitics,
 corners, mutants (one survivor, listed in the verification page), gatesim,
-constrained, exceptions, power, routing, ir and lvs. It failed:
+constrained, exceptions, power, routing, ir, lvs, drc (the kit's main and
+extra rules, 0 markers, 130 minutes; density not checked) and goals
+(latency 464 cycles). It failed:
 
 .. list-table::
    :header-rows: 1
@@ -72,9 +76,9 @@ constrained, exceptions, power, routing, ir and lvs. It failed:
        odd address and write data) and recodes ``u_csr``'s state machine,
        so 258 RTL registers have no partner; gatesim passes all runs on the
        same netlist and equiv passes against the synthesized netlist
-   * - drc
-     - see below
-     -
+   * - record
+     - no row for the block in ``runs/signoff.csv``
+     - no run with ``--record`` had been made
 
 The project's own scripts on the same run:
 

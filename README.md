@@ -16,8 +16,8 @@ corners, the coefficient macro at the north centre, and the logic between
 them.
 
 **Status: not signed off.** The block runs from RTL to GDS. The first full
-sign-off run (route-1) passed 22 checks and failed slack, electrical,
-clocks, sdc and rtl. Its setup and slew misses came from the kit's wire RC
+sign-off run (route-1) passed 24 checks, DRC and LVS among them, and
+failed slack, electrical, clocks, sdc, rtl and record. Its setup and slew misses came from the kit's wire RC
 in every repair before routing and from detoured nets. The technology
 set-up now carries RC fitted to this block's extraction, lighter
 global-route derating and a repair on the extracted routed block; run
@@ -41,7 +41,7 @@ reason from a report, a review or a failing test, recorded in `runs/`.
 | size | about 31,000 cells | about 54,900 logic cells | place-3 |
 | utilization | 56% at 1.4:1 | 56.0% at sizing; 58.4% placed, 61.6% routed (repair and hold buffers) | route-1 |
 | global-route overflow | 0 | 0 | route-1 |
-| detailed-route and DRC markers | 0 | 0 router markers; kit DRC: see `runs/route-1.rst` | route-1 |
+| detailed-route and DRC markers | 0 | 0 router markers; the kit's main and extra DRC rules pass (density not checked) | route-1 |
 | LVS | clean | clean | route-1 |
 | static IR drop | 3% per rail | passes the sign-off check (SoC feed model in `doc/integration.rst`) | route-1 |
 | layer R and C before routing against extraction | within 5% | R 45% to 1,139% high, Metal1 C missing, Metal5 C -56% (kit values); now fitted | route-1 |
@@ -51,7 +51,8 @@ reason from a report, a review or a failing test, recorded in `runs/`.
 | scan chains | 8 clk_core + 1 clk_host, each shifts | all 9 shift with their lengths | route-1 |
 | four-state after reset | no unknown control output | scan_out[0], [2] to [7] unknown | route-1 |
 | bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | all 7 runs pass on RTL and on the netlists; coverage passes; 30 of 30 and 19 of 20 mutants caught | route-1, CI |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, clocks, sdc, rtl | route-1 |
+| power, workload | | 52.0 mW | route-1 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, clocks, sdc, rtl, record | route-1 |
 
 The run records in `runs/` give the cause and fix behind each figure, and
 `doc/correlation.rst` the correlation measurements.
