@@ -75,3 +75,14 @@ without macros. An empty cell means that the figure was not measured.
      - 0 router markers
      - 1,196,397 before repair; 61.6% utilization routed
      - route-1.rst
+   * - route-2
+     - LANES 3, frozen
+     - GDS and sign-off without DRC
+     - 54,900
+     - -1.049 (sign-off, extracted)
+     - -7.0 (sign-off, extracted)
+     - -0.003 fast (sign-off)
+     - 0
+     - 0 router markers; DRC not run
+     - 60.9% utilization routed
+     - route-2.rst

@@ -8,20 +8,21 @@ handover, and runs a 12-state feedback to a six-axis force command. The
 block, `dalby_spc`, is one flat hard block on IHP SG13G2 at 116 MHz with
 nine 512x32 SRAMs, built with OpenROAD-flow-scripts.
 
-![Routed dalby_spc, run route-1](runs/route-1.png)
+![Routed dalby_spc, run route-2](runs/route-2.png)
 
-The picture shows the routed block of run route-1 (Metal1 to Metal5 and
+The picture shows the routed block of run route-2 (Metal1 to Metal5 and
 the TopMetal1 supply straps): the four grid-plate macro pairs in the
 corners, the coefficient macro at the north centre, and the logic between
 them.
 
 **Status: not signed off.** The block runs from RTL to GDS. The first full
 sign-off run (route-1) passed 24 checks, DRC and LVS among them, and
-failed slack, electrical, clocks, sdc, rtl and record. Its setup and slew misses came from the kit's wire RC
-in every repair before routing and from detoured nets. The technology
-set-up now carries RC fitted to this block's extraction, lighter
-global-route derating and a repair on the extracted routed block; run
-route-2 applies them. Every miss stands in `signoff/pending`.
+failed slack, electrical, clocks, sdc, rtl and record. Run route-2, with
+layer RC fitted to route-1's extraction, lighter global-route derating and
+a repair on the extracted routed block, cut setup from -8.25 ns to
+-1.05 ns and hold from -0.66 ns to -0.003 ns at sign-off. Slack,
+electrical, clocks and rtl still fail there, and the kit's DRC was not run
+on route-2. Every miss stands in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at the state of run place-3. Measured by
 `scripts/utilization.tcl` on the frozen netlist (after scan replacement,
@@ -34,25 +35,27 @@ reason from a report, a review or a failing test, recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup, slow corner, OCV, 0.26 ns uncertainty | slack >= 0 at 116 MHz (8.620 ns) | -8.25 ns extracted at sign-off (685 endpoints) | route-1 |
-| clk_host setup | 48 MHz (20.833 ns) | no failing endpoint | route-1 |
-| hold, slow and fast, 50 ps | slack >= 0 | -0.66 ns slow, -0.62 ns fast, on register-file scan data pins | route-1 |
+| clk_core setup, slow corner, OCV, 0.26 ns uncertainty | slack >= 0 at 116 MHz (8.620 ns) | -1.05 ns at sign-off (65 endpoints, TNS -7.0 ns); -8.25 ns in route-1 | route-2 |
+| clk_host setup | 48 MHz (20.833 ns) | no failing endpoint | route-2 |
+| hold, slow and fast, 50 ps | slack >= 0 | -0.0034 ns at fast (2 endpoints) | route-2 |
+| reset recovery in shift | slack >= 0 | -1.24 ns through the test-mode bypass | route-2 |
 | strobe-to-command latency | 480 cycles (4 lanes), 600 (3 lanes) | 464 cycles, worst sample, LANES 3 | bench workload |
 | size | about 31,000 cells | about 54,900 logic cells | place-3 |
 | utilization | 56% at 1.4:1 | 56.0% at sizing; 58.4% placed, 61.6% routed (repair and hold buffers) | route-1 |
-| global-route overflow | 0 | 0 | route-1 |
-| detailed-route and DRC markers | 0 | 0 router markers; the kit's main and extra DRC rules pass (density not checked) | route-1 |
-| LVS | clean | clean | route-1 |
+| global-route overflow | 0 | 0 | route-2 |
+| router markers and antennas | 0 | 0 and 0 | route-2 |
+| kit DRC, LVS | clean | DRC clean on route-1 (not run on route-2); LVS clean | route-1 |
 | static IR drop | 3% per rail | passes the sign-off check (SoC feed model in `doc/integration.rst`) | route-1 |
-| layer R and C before routing against extraction | within 5% | R 45% to 1,139% high, Metal1 C missing, Metal5 C -56% (kit values); now fitted | route-1 |
-| global-route slack against extracted slack, 500 endpoints | within 0.25 ns | 4.03 ns at most with kit RC, 0.955 ns with the fitted RC | route-1 |
-| post-route WNS against post-CTS WNS | within the CTS margin (0.6 ns) | -6.76 ns against -0.06 ns | route-1 |
-| SRAM clock lead | about 0.4 ns | 0.26 to 0.40 ns after the tree | route-1 |
-| scan chains | 8 clk_core + 1 clk_host, each shifts | all 9 shift with their lengths | route-1 |
-| four-state after reset | no unknown control output | scan_out[0], [2] to [7] unknown | route-1 |
-| bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | all 7 runs pass on RTL and on the netlists; coverage passes; 30 of 30 and 19 of 20 mutants caught | route-1, CI |
+| layer R and C before routing against extraction | within 5% | R within 0.5%; C -11.7% to +9.3% by layer, Metal3 only within 5% | route-2 |
+| global-route slack against extracted slack, 500 endpoints | within 0.25 ns | 0.812 ns at most, mean 0.306 ns | route-2 |
+| post-route WNS against post-CTS WNS | no worse than CTS WNS less 0.6 ns | -0.386 ns against +0.096 ns: met by 0.118 ns | route-2 |
+| SRAM clock lead | about 0.4 ns | 0.32 to 0.45 ns after routing | route-2 |
+| clock-pin slew | 150 ps at typical | 235 ps, 172 pins over | route-2 |
+| scan chains | 8 clk_core + 1 clk_host, each shifts | all 9 shift with their lengths | route-2 |
+| four-state after reset | no unknown control output | scan_out[0], [2] to [7] unknown (stitch fixed after route-2) | route-2 |
 | power, workload | | 52.0 mW | route-1 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, clocks, sdc, rtl, record | route-1 |
+| bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | all 7 runs pass on RTL and on the netlists; coverage passes; 30 of 30 and 19 of 20 mutants caught | route-2, CI |
+| sign-off | SIGNOFF PASS | route-1: SIGNOFF FAIL; route-2: slack, electrical, clocks, rtl open | route-1, route-2 |
 
 The run records in `runs/` give the cause and fix behind each figure, and
 `doc/correlation.rst` the correlation measurements.
@@ -106,25 +109,30 @@ them stands in for a sign-off check.
 
 Open items with their figures stand in `signoff/pending`. The main ones:
 
-- Setup, hold, slew, capacitance and clock slew miss at sign-off in run
-  route-1, after repair on the kit's wire RC and detoured global routes.
-  The fitted RC, lighter derating and the repair on the routed block are
-  in the flow, and run route-2 is their first run.
+- Setup (-1.05 ns), hold (-3 ps), shift-mode reset recovery (-1.24 ns),
+  slew, capacitance and clock-pin slew still miss at sign-off in run
+  route-2, and four scan_in ports have no buffer.
 - The rtl check fails, because synthesis merges registers that always hold
   equal values and recodes one state machine. gatesim passes every run on
   the final netlist and equiv passes against the synthesized netlist, but
   no proof ties the final netlist to the RTL.
-- Seven scan chains ended on flip-flops without reset in route-1, so their
-  scan_out is unknown after a functional reset. The stitch now ends each
-  chain on a flip-flop with reset.
+- Seven scan chains ended on flip-flops without reset in route-1 and
+  route-2, so their scan_out is unknown after a functional reset. The
+  stitch now ends each chain on a flip-flop with reset, which no run has
+  used yet.
+- The layer capacitances fitted to route-1 miss route-2's extraction by up
+  to 11.7%, and global-route slack is up to 0.81 ns off the extracted
+  slack, because the lighter derating moved wire between layers.
 - The block has about 54,900 logic cells against a plan of 31,000. The
   operand register file and the state bank are most of the excess
   (runs synth-1 and place-3).
 - One mutant survives: the sequencer's `solve_live` held at 1 in
   `ne_issuing`, which shows at no port (see the verification page).
-- The stage setup margins still rest on figures reported for this kit,
-  because route-1's deltas came from the kit's RC.
+- The stage setup margins still rest on figures reported for this kit.
+  route-2 measured the deltas (CTS to route -0.48 ns, global route to
+  route -0.28 ns) that they can now rest on.
 - The horizontal Metal5 straps run only over the SRAMs, because pdngen
   removes straps that cross a macro and then stops (PDN-0179).
-- The clean-checkout `make signoff` has not been run as one command; route-1
-  ran `make final` and then the checks and `signoff run` one by one.
+- `make signoff` has not been run from a clean checkout as one command.
+  route-1 and route-2 ran `make final` in a working checkout and then the
+  checks and `signoff run` one by one, and route-2 left out the kit's DRC.
