@@ -674,12 +674,52 @@ the sign-off RC corners (capacitance times 1.12 at slow and 0.88 at fast),
 before fill. The stage margins stay as they were until a run with the fitted
 RC measures the deltas.
 
+Figures of route-2
+------------------
+
+Run route-2 was the first flow run with the fitted values and the lighter
+derating (see the run records). The same scripts on its databases gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured in route-2
+     - Result
+   * - Layer R and C before routing against OpenRCX
+     - within 5%
+     - R within 0.5% on every layer and via; C Metal1 -11.7%, Metal2 -6.8%,
+       Metal3 -3.3%, Metal4 +5.0%, Metal5 +9.3%; total C -1.3%
+     - FAIL
+   * - Global-route slack against extracted slack, 500 worst endpoints
+     - within 0.25 ns
+     - largest difference 0.812 ns, mean 0.306 ns, global route 0.225 ns
+       optimistic on average
+     - FAIL
+   * - Post-route WNS against post-CTS WNS less the CTS margin (0.6 ns)
+     - 0 ns or more
+     - -0.386 ns against +0.096 ns, +0.118 ns
+     - PASS
+   * - SRAM clock lead after routing, slow corner
+     - 0.4 ns, within 0.15 ns
+     - 0.32 to 0.45 ns; register skew 0.61 ns
+     - PASS
+
+The capacitance per layer moved because the lighter derating moved wire
+from Metal4 and Metal5 to Metal2 and Metal3 (Metal2 1.39 m against 1.04 m
+in route-1), where the neighbours differ. The stage deltas of route-2 are
++4.32 ns from placement (before repair) to route, -0.48 ns from the tree to
+route and -0.28 ns from global route to route, at the slow corner in
+functional mode. They are the first measured basis for the stage margins,
+which the technology set-up has not taken in yet.
+
 What was not measured
 ---------------------
 
-* No run has yet been made with the fitted layer values, so the 5% target
-  and the 0.25 ns target are unmet, and the figures with fitted values above
-  are a trial on the route-1 database, not a flow run.
+* The figures with fitted values in the route-1 sections are a trial on the
+  route-1 database. Route-2 is the flow run with those values, and it
+  misses the 5% and 0.25 ns targets.
 * The stage margins are not derived from measured deltas yet, for the
   reason given under Stage margins.
 * Slack correlation was measured at the slow corner only. Hold was not

@@ -84,5 +84,5 @@ without macros. An empty cell means that the figure was not measured.
      - -0.003 fast (sign-off)
      - 0
      - 0 router markers; DRC not run
-     - 60.9% utilization routed
+     - 58.3% utilization placed; routed not measured
      - route-2.rst
