@@ -41,7 +41,15 @@ Sign-off
 --------
 
 ``signoff run --record`` ran every check but drc, whose extra rules took
-130 minutes on route-1; drc was not run on this layout.
+130 minutes on route-1; drc was not run on this layout. It ended::
+
+   SIGNOFF PARTIAL dalby_spc (not signed off): 24 passed; open: rtl, slack,
+   clocks, electrical; not applicable: record; not run: frozen, drc,
+   rebuilt, levels, faults
+
+and wrote the main figures to ``runs/signoff.csv`` (the sign-off command's
+own record, which later runs are compared with). rtl failed as in route-1
+(1,991 registers), and power read 52.0 mW.
 
 .. list-table::
    :header-rows: 1
