@@ -95,9 +95,12 @@ corr-stages:
 	$(RUN)"tclsh scripts/stage_margin.tcl"
 
 # Clock arrival and skew after the tree and after routing
+# Both databases are measured even when the first fails.
 clock-skew:
-	$(RUN)"openroad -exit -no_init -no_splash -threads 1 scripts/clock_skew.tcl"
-	$(RUN)"CORR_DESIGN=$(RESULTS)/6_final.odb CORR_SPEF=$(RESULTS)/6_final.spef openroad -exit -no_init -no_splash -threads 1 scripts/clock_skew.tcl"
+	status=0; \
+	$(RUN)"openroad -exit -no_init -no_splash -threads 1 scripts/clock_skew.tcl" || status=1; \
+	$(RUN)"CORR_DESIGN=$(RESULTS)/6_final.odb CORR_SPEF=$(RESULTS)/6_final.spef openroad -exit -no_init -no_splash -threads 1 scripts/clock_skew.tcl" || status=1; \
+	exit $$status
 
 # Utilization and outline of the placed block
 utilization:

@@ -57,6 +57,101 @@ proc eco_net_pins {block} {
 }
 set block [ord::get_db_block]
 
+# Split the nets that the extracted wires put over a limit
+# In runs route-7 and route-8 the repair read its slew and capacitance
+# violations from the extracted wires, but repair_design plans its buffers
+# on wires estimated without the router's detours (EST-0027: no estimated
+# parasitics in this session), so it only resized, and the same nets stayed
+# over (place26121/X at 0.367 pF in two rounds, wire32731/X at 0.456 pF at
+# sign-off). Taking the router's wires as the estimate instead stopped the
+# repair (RSZ-0074: no tree from global routes for a net on a diode, tried
+# on route-8's routed block). Each such net is therefore split here: the
+# half of its loads farthest from the driver gets a buffer at its centre,
+# and a net with one load gets a buffer half way along. The next round reads
+# both halves extracted.
+proc eco_split_nets {block} {
+    # OpenSTA lists the violating pins only in its report
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators -digits 3
+    set report [sta::redirect_string_end]
+    set drivers [dict create]
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+            continue
+        }
+        set slash [string last / $pin_name]
+        # The report leaves out the database's escapes before brackets
+        set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [regsub -all {([][])} $inst_name {\\\1}]]
+        }
+        if {$inst eq "NULL"} {
+            error "eco: no instance for the violating pin $pin_name"
+        }
+        set db_pin [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+        if {$db_pin eq "NULL"} {
+            error "eco: no pin $pin_name"
+        }
+        set net [$db_pin getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        dict set drivers [$net getName] $net
+    }
+    set split 0
+    dict for {name net} $drivers {
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || [llength $loads] == 0} {
+            continue
+        }
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        set placed {}
+        foreach load $loads {
+            lassign [[$load getInst] getLocation] x y
+            lappend placed [list $load $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+        }
+        set placed [lsort -integer -index 3 $placed]
+        if {[llength $placed] == 1} {
+            set far $placed
+            lassign [lindex $placed 0] load x y
+            set x [expr {($x + $driver_x) / 2}]
+            set y [expr {($y + $driver_y) / 2}]
+        } else {
+            set far [lrange $placed [expr {[llength $placed] / 2}] end]
+            set x 0
+            set y 0
+            foreach entry $far {
+                incr x [lindex $entry 1]
+                incr y [lindex $entry 2]
+            }
+            set x [expr {$x / [llength $far]}]
+            set y [expr {$y / [llength $far]}]
+        }
+        set pins {}
+        foreach entry $far {
+            set load [lindex $entry 0]
+            lappend pins [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        }
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $name] -load_pins $pins \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name "eco_split_$::eco_split_count" -net_name "eco_split_net_$::eco_split_count"
+        puts "eco: split $name, [llength $pins] of [llength $loads] loads behind eco_split_$::eco_split_count"
+        incr ::eco_split_count
+        incr split
+    }
+    return $split
+}
+set ::eco_split_count 0
+
 # Margins of the repair after routing
 # In run route-5 this repair read its last hold endpoint at +0.006 ns and
 # sign-off read it at -0.0007 ns, and it left two SRAM address pins 0.6%
@@ -77,14 +172,19 @@ set ::env(MATCH_CELL_FOOTPRINT) 0
 # Repair in rounds on freshly extracted wires
 # New buffers' nets have no extracted wires while the round that makes them
 # repairs, so a round can leave a new net over its slew or capacitance limit.
-# A later round reads them extracted. Up to three rounds run, each only if
-# the one before left a slew, capacitance or setup violation, or hold slack
+# A later round reads them extracted. Each round ends with the antenna
+# repair and its routing, so the next round's reading holds every change:
+# in run route-8 the antenna repair came after the last reading, and its
+# diodes and rerouted nets took setup from +0.132 ns at that reading to
+# +0.032 ns at sign-off. Up to four rounds run, each only if the reading
+# before it shows a slew, capacitance or setup violation, or hold slack
 # under 0.01 ns (more than route-5's 6.7 ps between this repair's reading
-# and sign-off's). The wires after the last repair are extracted and
-# reported too. Fanout is not counted here: OpenSTA's violation count for it
-# crashed in this session (signal 11 in CheckFanouts), and repair_design
-# repairs fanout in every round anyway.
-for {set round 1} {$round <= 4} {incr round} {
+# and sign-off's); the reading after the last round is reported too.
+# Fanout is not counted here: OpenSTA's violation count for it crashed in
+# this session (signal 11 in CheckFanouts), and repair_design repairs fanout
+# in every round anyway.
+set last_round 4
+for {set round 1} {$round <= $last_round + 1} {incr round} {
     eco_extract $eco_dir $round
     set slew_count [sta::max_slew_violation_count]
     set cap_count [sta::max_capacitance_violation_count]
@@ -102,14 +202,15 @@ for {set round 1} {$round <= 4} {incr round} {
         puts "eco: nothing left to repair after round [expr {$round - 1}]"
         break
     }
-    if {$round > 3} {
-        puts "eco: round [expr {$round - 1}] left violations, and no round is left"
+    if {$round > $last_round} {
+        puts "eco: round $last_round left violations, and no round is left"
         break
     }
     set pins_before [eco_net_pins $block]
 
     # Repair slew, capacitance, setup and hold on the extracted wires
     global_route -start_incremental
+    puts "eco: round $round, [eco_split_nets $block] nets split"
     repair_design_helper
     repair_timing_helper
     detailed_placement
@@ -164,14 +265,14 @@ for {set round 1} {$round <= 4} {incr round} {
     global_route -end_incremental -allow_congestion \
         -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_round$round.rpt
     detailed_route {*}$::all_args
-}
 
-# Repair antennas after the last timing change
-# The flow's own antenna repair is skipped at global and detailed routing.
-# repair_design counts an antenna diode as a fanout load, so diodes placed
-# before this repair made it buffer nets that only the diodes put over the
-# fanout limit of 8.
-for {set antenna_round 0} {$antenna_round < 5 && [check_antennas]} {incr antenna_round} {
-    repair_antennas
-    detailed_route {*}$::all_args
+    # Repair antennas on the round's routing
+    # The flow's own antenna repair is skipped at global and detailed
+    # routing. repair_design counts an antenna diode as a fanout load, so
+    # diodes placed before the first round made it buffer nets that only
+    # the diodes put over the fanout limit of 8.
+    for {set antenna_round 0} {$antenna_round < 5 && [check_antennas]} {incr antenna_round} {
+        repair_antennas
+        detailed_route {*}$::all_args
+    }
 }
