@@ -40,7 +40,9 @@ own scripts, run as part of its ``make signoff``, give:
      - +0.558 ns (global route: +0.472 ns against a margin of 0)
      - PASS
    * - SRAM clock lead 0.4 ns within 0.15 ns
-     - 0.106 to 0.214 ns after routing
+     - 0.248 to 0.496 ns after the tree, 0.239 to 0.572 ns after routing
+       (slow corner; the routed figures were measured afterwards on route-8's
+       final database, since the check stopped at the tree's failure)
      - FAIL
 
 The detail below is route-5's, and its figures differ from route-8's by the

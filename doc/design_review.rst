@@ -395,10 +395,12 @@ sign-off and the records of run route-3.
      - ``reset_host`` (sample sequence cases)
      - passed on the RTL; no layout run has the fix yet
    * - 33
-     - The SRAM clock lead fell to 0.10 to 0.21 ns after routing, against
-       0.4 ns within 0.15 ns. The tree nets that the SRAM clocks move to lie
-       up to 305 um from the pins, and their wire delay is not counted when a
-       net is chosen.
+     - The SRAM clock lead of plate 0's pair was 0.248 ns after the tree
+       and 0.24 ns after routing, against 0.4 ns within 0.15 ns, and one
+       SRAM led by 0.572 ns after routing (slow corner, route-8; earlier
+       records quoted the fast corner's 0.10 to 0.21 ns as routed figures).
+       The tree nets that the SRAM clocks move to lie up to 305 um from the
+       pins, and their wire delay is not counted when a net is chosen.
      - medium
      - none yet
      - clock_skew, route-7 and route-8

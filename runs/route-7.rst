@@ -87,7 +87,8 @@ from 728a261 and 0443e1e). Its own clock-leaf code is route-6's.
    OPEN  electrical  4 pins over the capacitance limit, worst place27639/X 323.5 fF
    FAIL  slack       hold -0.008 ns at fast, u_map0_even.address[7] to A_ADDR[7]
    OPEN  bench, coverage, mutants, gatesim   reset_host: STATE read during a first sample
-   clock-skew: FAIL (SRAM clock lead 0.105 to 0.214 ns); scan-shift, four-state,
+   clock-skew: FAIL (SRAM clock lead 0.247 to 0.496 ns after the tree at the
+   slow corner, plate 0's pair under 0.25 ns); scan-shift, four-state,
    corr-stages, utilization: passed
 
 The flow's own final report shows the same hold miss, so it arose between

@@ -53,7 +53,9 @@ from route-8; ``runs/signoff.csv`` still holds route-5's figures.
    scan-shift, four-state, simulation-tests, corr-stages, utilization, corr-tests, check-tests: passed
    corr-rc: FAIL (Metal1 not determined; Metal2 to Metal5 within 4.4%)
    corr-slack: FAIL (largest difference 1.097 ns, mean 0.586 ns)
-   clock-skew: FAIL (SRAM clock lead 0.106 to 0.214 ns)
+   clock-skew: FAIL (SRAM clock lead 0.248 to 0.496 ns after the tree at the
+   slow corner, plate 0's pair under 0.25 ns; the check then stopped, and
+   the routed database, measured afterwards, gives 0.239 to 0.572 ns)
 
 .. list-table::
    :header-rows: 1

@@ -130,9 +130,10 @@ Open items with their figures stand in `signoff/pending`. The main ones:
   bound in nanoseconds, so every run took all three rounds. That test is
   corrected on main without a run; the other two faults of
   `flow/post_route_eco.tcl` are not fixed yet.
-- The SRAM clock lead is 0.11 to 0.21 ns after routing, against 0.4 ns,
-  because the tree nets that the SRAM clocks move to lie up to 305 um away
-  and their wire delay is not counted (route-7, route-8).
+- The SRAM clock lead at the slow corner is 0.24 to 0.57 ns after routing,
+  against 0.4 ns within 0.15 ns, with plate 0's pair at 0.24 ns, because
+  the tree nets that the SRAM clocks move to lie up to 305 um away and their
+  wire delay is not counted (route-7, route-8).
 - Layer capacitance is within 5% on Metal2 to Metal5 in route-8, but
   Metal1's value is not determined by this block's wire (Metal4 read -5.4%
   in route-6). Global-route slack is up to 1.1 ns off the extracted slack, the estimate
