@@ -327,8 +327,10 @@ Dalby-SPC verification), or says that no run checks it.
    * - Map write to a node that the interpolator reads for the same sample
      - The order is free. Each node read returns the whole old or the whole
        new word.
-     - not checked (while the servo runs, the testbench writes only nodes
-       that no head reads)
+     - reset_host (eight writes of the heaviest node of head 0, 1 or 2,
+       swept over the cycles around the interpolator's read of it; each
+       force command and the pose must match the result with the old or
+       the new word, and both must occur)
    * - Coefficient write while the servo is not off (``CTRL.ENABLE`` is 1
        or the engine is busy)
      - reg_err, and the word is unchanged, so a sample never mixes old and
@@ -352,12 +354,16 @@ Dalby-SPC verification), or says that no run checks it.
        engine updates it
      - The order is free. The read returns the value from before or after
        the update.
-     - not checked
+     - reset_host (``STATUS`` around a rise, ``IGNORED`` or ``STICKY``
+       around a busy strobe and ``SAMPLES`` around the acceptance, one
+       cycle later from one sample to the next over ten samples; every read
+       must return one of the two values, and each register must show both)
    * - Engine event and a write of 1 to the same ``STICKY`` bit in one
        cycle
      - The event wins, so the bit stays set.
-     - not checked (a write that lands one cycle later may clear the bit,
-       and the ports do not show the cycle of an event)
+     - reset_host (a write of 1 to ``STICKY.DROP_LIMIT`` registered where
+       the ``CTRL`` writes land in the fault's cycle leaves the bit set,
+       and one registered a cycle later clears it)
    * - ``CTRL.ENABLE`` written to 1 while ``STATUS.FAULT`` is 1
      - reg_err, and ``CTRL`` is unchanged.
      - registers, review
@@ -412,9 +418,10 @@ Dalby-SPC verification), or says that no run checks it.
      - reset_host
    * - Strobe that is high when a core reset ends
      - It is not a rise until it has been sampled 0 once.
-     - not checked (such a rise would meet ``CTRL.ENABLE`` at 0, and could
-       only latch and clear counts and seen bits from the first cycles
-       after the release)
+     - reset_core (head 7 sends until the first to fifth clk_core edge
+       after a minimum core reset, with the strobe low or held high across
+       the release; ``HEADS`` of the first sample after it must be the same
+       both ways)
 
 .. list-table:: Configuration during a sample
    :header-rows: 1
@@ -466,7 +473,11 @@ Dalby-SPC verification), or says that no run checks it.
    * - Host reset while an access waits for a busy SRAM
      - The waiting access is dropped and never performed. A new access
        after the reset returns its own data.
-     - reset_host (waiting reads). A waiting write is not checked.
+     - reset_host (waiting reads; three map writes, each timed to reach
+       its macro in the cycle in which the interpolator reads the plate,
+       with the host reset reaching clk_core in that cycle; another word of
+       the same macro read at the release, and the written word read after
+       it and again after the sample)
    * - Host reset during any other access
      - The access gets no ``reg_ack``. If the clk_core half has already
        issued it, it completes, otherwise it is dropped, so a write leaves
@@ -491,13 +502,19 @@ Dalby-SPC verification), or says that no run checks it.
      - The servo runs on, and every command is sent as without the reset.
      - reset_host
 
-These rules are not checked by any run:
+Two parts of these rules cannot be seen at the ports, so no run checks
+them:
 
-* a map write to a node that the interpolator reads for the same sample
-* a status read in the cycle of its update
-* an engine event against a ``STICKY`` write of 1 in the same cycle
-* a strobe that is high when a core reset ends
-* a host reset while a write waits for a busy SRAM
+* Whether a map write that a host reset cuts short was still waiting for its
+  macro or had already been issued. ``reset_host`` therefore accepts the old
+  or the new word after the reset, but the word must keep that value and
+  the next access must return its own data. A waiting write that is
+  performed anyway is not caught. The timing of these cases rests on the
+  interpolator's schedule with three lanes. With seed 1, a copy of the RTL
+  with a probe showed each of the three writes dropped while it waited.
+* The cycle of a ``STICKY`` event itself. The check takes the set of
+  ``STICKY.DROP_LIMIT`` to be in the cycle in which the drop limit sets
+  ``STATUS.FAULT``, which the ``CTRL`` writes locate.
 
 A read of ``STATE`` presented while a first sample runs must return 0,
 because the first sample clears x. The check failed on the RTL before the

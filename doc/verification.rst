@@ -132,6 +132,16 @@ core reset and stops them a cycle before the release. It then enables the
 servo and starts a first sample with heads 0 to 6. ``HEADS`` must read
 0x003FFF7F, because the receivers may take nothing that head 7 sent.
 
+After that, ``reset_core`` checks that a strobe that is high when a core
+reset ends is not a rise. Head 7 sends a word in every cycle from inside a
+minimum core reset until the first to the fifth clk_core edge after the
+release, once with the strobe low and once with it held high across the
+release and lowered 20 cycles later. The servo is then enabled and a first
+sample started. A rise taken from the high strobe would latch and clear the
+seen bits of the first words after the release, so ``HEADS`` must read the
+same in both. With seeds 1 to 3 head 7 is seen from the third edge on, both
+ways.
+
 The rules for an access that a reset cuts short are these:
 
 .. list-table::
@@ -235,8 +245,28 @@ command and return the value after the sample's update.
    * - A strobe with the servo off and idle, then a session in which heads 6
        and 7 are silent
      - nothing starts or counts, and the first sample sees heads 0 to 5 only
+   * - Ten samples, each with a read of ``STATUS`` around the rise, of
+       ``IGNORED`` or ``STICKY`` around a busy strobe 60 cycles later, and of
+       ``SAMPLES`` around the acceptance, registered one clk_core cycle later
+       in each sample
+     - each read returns the value from before or after the update, and
+       each register shows both over the ten samples
+   * - Eight writes of the node of head 0, 1 or 2 with the largest bilinear
+       weight, presented from 14 to 7 cycles before the interpolator reads
+       it, and one sample after them
+     - the force command and the pose of the next sample match the result
+       with the old or the new word, and both occur
+   * - A map write timed to reach its macro in the cycle in which the
+       interpolator reads the plate, with a host reset that reaches clk_core
+       in that cycle, on plates 0 to 2
+     - a read of another word of the macro at the release returns its data,
+       and the written word reads old or new then and after the sample
    * - ``CTRL.ENABLE`` written to 1 around the drop-limit fault, 12 times
      - ``CTRL.ENABLE`` 0 and ``STATUS`` 0x5 after every write
+   * - A write of 1 to ``STICKY.DROP_LIMIT`` that lands in the fault's
+       cycle, and one that lands one cycle later
+     - the first leaves the bit set, because the event wins, and the second
+       clears it
    * - A ``STATE`` read while a first sample runs after an accepted sample
      - 0, because the first sample clears x
 
@@ -250,6 +280,29 @@ are less than a period apart, the last write taken met the fault's cycle.
 The run fails if the 12 writes do not get there. With seed 1 the write
 registered 3,151.16 ns after the rise met the fault's cycle, and one at
 3,152.02 ns was refused. Seeds 2 and 3 ended within 2.5 ns as well.
+
+The same search places the ``STICKY`` writes. Every write registered after
+the first refused time less one clk_core period, and no later than the last
+taken time, lands in the fault's cycle. Every write registered from the
+first refused time to one period after the last taken time lands one cycle
+later. The testbench aims each ``STICKY`` write at the middle of its window
+and fails the run if the write is registered outside it. The check assumes
+that the drop limit sets ``STICKY.DROP_LIMIT`` in the cycle in which it sets
+``STATUS.FAULT``, and that a write to ``STICKY`` takes as long as one to
+``CTRL``. The ports show neither.
+
+The status reads, the node writes and the waiting writes are timed from the
+rise. A read or write is registered at the first clk_host edge after its
+target time, and the sweep moves the target by one clk_core period from one
+sample to the next. Each sweep must see both outcomes, or the run fails,
+because a sweep that misses the update checks nothing. The node writes and
+the waiting writes are timed for the interpolator's schedule with three
+lanes, which reads the first nodes of head h 964 + 15 h cycles after the
+rise of a normal sample. For a node write the testbench computes the
+correction of the next sample with the old and with the new word, by the
+interpolation rule of the specification. The force command must match one
+of the two results, and the pose, read once the engine is idle, must match
+the same one.
 
 The last case found a design miss. With seed 1 a read of ``STATE_10``
 presented at clk_core edge 205336, 9 cycles after the rise of a first sample,
@@ -312,6 +365,23 @@ one run with seed 1 (``reset_host`` unless stated):
      - a coefficient read in ``reset_host`` took 2,854 ns
    * - the seen bits assumed kept by a strobe with the servo off
      - ``HEADS`` of the first sample after it
+   * - a ``STICKY`` write that wins over an event in the same cycle
+     - ``STICKY`` reads 0x2 instead of 0xA after the write of 1 to
+       ``STICKY.DROP_LIMIT`` in the fault's cycle
+   * - a strobe history that resets to 0 (``reset_core``)
+     - ``HEADS`` reads 0x00000000 after the strobe was held high across the
+       release, 0x00C00080 with the strobe low (head 7 words up to the third
+       edge)
+   * - ``SAMPLES`` expected one above its value after the update
+     - a read of ``SAMPLES`` registered 24.31 ns before the command's edge
+       returned 0x25, the value after the update, where 0x24 or 0x26 was
+       expected
+   * - node writes judged with the old word only
+     - the force command of the sample after the first node write (rise at
+       clk_core edge 171731), which used the new word
+   * - a map write that a host reset cut short taken as performed
+     - the word of the first waiting write read 0x5DC841C2, the old word,
+       where the new 0xCF3F5489 was expected
 
 A wrong vector file
 -------------------
@@ -346,9 +416,10 @@ samples, the register run checks the memories at walking-one and
 walking-zero addresses instead of at every word, and the directed reset runs
 read the storage back once, at their end.
 
-In the sign-off run of this revision the seven runs took 12.0 s together.
-``reset_host`` took 2.3 s of that, about 1.4 s more than before, for its 50
-sample sequence cases.
+In a sign-off bench run of this revision, beside a layout run on the same
+machine, the seven runs took 16.9 s together by Verilator's wall-clock
+figures. ``reset_host`` took 4.2 s of that for its 76 sample sequence cases,
+and the vector run 7.3 s.
 
 Vector format
 -------------

@@ -771,6 +771,8 @@ module dalby_spc_tb;
 
   typedef struct {
     logic [143:0] value;
+    bit either;
+    logic [143:0] other;
     longint strobe_edge;
     string origin;
   } force_t;
@@ -781,6 +783,7 @@ module dalby_spc_tb;
   int last_latency = 0;
   int reset_worst_latency = 0;
   logic [143:0] last_force = '0;
+  bit force_took_other = 1'b0;
 
   function automatic string force_text(input logic [143:0] value);
     return $sformatf("%06h %06h %06h %06h %06h %06h", value[23:0], value[47:24], value[71:48],
@@ -800,10 +803,15 @@ module dalby_spc_tb;
       end
       if (force_queue.size() == 0) fail($sformatf("unexpected force command %s", force_text(force_cmd)));
       expected = force_queue.pop_front();
-      if (force_cmd !== expected.value) begin
+      if (force_cmd !== expected.value && !(expected.either && force_cmd === expected.other)) begin
+        if (expected.either) begin
+          fail($sformatf("force command %s, expected %s or %s (%s, strobe rise at edge %0d)", force_text(force_cmd),
+                         force_text(expected.value), force_text(expected.other), expected.origin, expected.strobe_edge));
+        end
         fail($sformatf("force command %s, expected %s (%s, strobe rise at edge %0d)",
                        force_text(force_cmd), force_text(expected.value), expected.origin, expected.strobe_edge));
       end
+      force_took_other = expected.either && force_cmd !== expected.value;
       force_count++;
       last_latency = int'(latency);
       if (last_latency > worst_latency) worst_latency = last_latency;
@@ -820,9 +828,20 @@ module dalby_spc_tb;
   function automatic void expect_force(input logic [143:0] value, input longint strobe_edge, input string origin);
     force_t entry;
     entry.value = value;
+    entry.either = 1'b0;
+    entry.other = value;
     entry.strobe_edge = strobe_edge;
     entry.origin = origin;
     force_queue.push_back(entry);
+  endfunction
+
+  // Expect one of two commands, for a sample whose inputs the order of two
+  // requests leaves open
+  function automatic void expect_force_either(input logic [143:0] value, input logic [143:0] other,
+                                              input longint strobe_edge, input string origin);
+    expect_force(value, strobe_edge, origin);
+    force_queue[force_queue.size() - 1].either = 1'b1;
+    force_queue[force_queue.size() - 1].other = other;
   endfunction
 
   // Clear what a core reset clears in the bench's own view.
@@ -1569,7 +1588,11 @@ module dalby_spc_tb;
     DURING_ENABLE_AGAIN,
     DURING_DISABLE,
     DURING_FIRST_BUSY,
-    DURING_FAULT_WRITE
+    DURING_FAULT_WRITE,
+    DURING_STICKY_WRITE,
+    DURING_STATUS_READS,
+    DURING_NODE_WRITE,
+    DURING_WAITING_WRITE
   } during_t;
 
   typedef enum {
@@ -1591,6 +1614,7 @@ module dalby_spc_tb;
     int delay;
     during_t during;
     busy_read_t read;
+    int offset;
   } sample_case_t;
 
   sample_case_t cases[$];
@@ -1600,6 +1624,7 @@ module dalby_spc_tb;
   logic [31:0] centre[16];
   longint session_count[2];
   longint ref_count[16];
+  longint ref_corr[16];
   logic [15:0] axis_valid = '0;
   logic [24:0] state_model[12];
   logic [143:0] force_model = '0;
@@ -1629,6 +1654,7 @@ module dalby_spc_tb;
     entry.delay = delay;
     entry.during = during;
     entry.read = read;
+    entry.offset = 0;
     cases.push_back(entry);
   endfunction
 
@@ -1649,16 +1675,126 @@ module dalby_spc_tb;
     end
   endfunction
 
+  // Plate, node and fractions of head h at the current pose
+  function automatic bit head_place(input int h, output int plate, output int row, output int column,
+                                    output int fy, output int fx);
+    longint limit = longint'(1) <<< 27;
+    longint x = (longint'(pose_image[0]) >>> 4) + longint'($signed(coef_image[COEF_OFFSET + 2 * h]));
+    longint y = (longint'(pose_image[1]) >>> 4) + longint'($signed(coef_image[COEF_OFFSET + 2 * h + 1]));
+    int u;
+    int v;
+    plate = 0;
+    row = 0;
+    column = 0;
+    fy = 0;
+    fx = 0;
+    if (x < -limit || x >= limit || y < -limit || y >= limit) return 1'b0;
+    plate = 2 * (y < 0 ? 1 : 0) + (x >= 0 ? 1 : 0);
+    u = int'(x & (limit - 1));
+    v = int'(y & (limit - 1));
+    column = u >> 22;
+    fx = (u >> 14) & 255;
+    if (column == 31) begin
+      column = 30;
+      fx = 255;
+    end
+    row = v >> 22;
+    fy = (v >> 14) & 255;
+    if (row == 31) begin
+      row = 30;
+      fy = 255;
+    end
+    return 1'b1;
+  endfunction
+
+  // Grid correction of axis i at the current pose, from the bench's copy of
+  // the map. The node at override_address reads as override_value instead.
+  function automatic longint axis_correction(input int i, input int override_address, input logic [31:0] override_value);
+    int h = i / 2;
+    longint sum = 0;
+    int plate;
+    int column;
+    int row;
+    int fx;
+    int fy;
+    if (!head_place(h, plate, row, column, fy, fx)) return 0;
+    for (int r = 0; r < 2; r++) begin
+      for (int c = 0; c < 2; c++) begin
+        int address = node_address(plate, row + r, column + c);
+        logic [31:0] word;
+        longint wx = (c == 0) ? 256 - fx : fx;
+        longint wy = (r == 0) ? 256 - fy : fy;
+        if (address != override_address && !shadow_known(address)) fail($sformatf("map node 0x%04h of head %0d is not known to the bench", address, h));
+        word = (address == override_address) ? override_value : shadow_value[address];
+        sum += longint'($signed(word[16 * (i % 2) +: 16])) * wx * wy;
+      end
+    end
+    return sat(rnd(sum, 16), 16);
+  endfunction
+
+  function automatic int heaviest_node(input int h);
+    int plate;
+    int column;
+    int row;
+    int fx;
+    int fy;
+    int best = 0;
+    int address = -1;
+    if (!head_place(h, plate, row, column, fy, fx)) fail($sformatf("head %0d is off every plate", h));
+    for (int r = 0; r < 2; r++) begin
+      for (int c = 0; c < 2; c++) begin
+        int weight = ((c == 0) ? 256 - fx : fx) * ((r == 0) ? 256 - fy : fy);
+        if (weight > best) begin
+          best = weight;
+          address = node_address(plate, row + r, column + c);
+        end
+      end
+    end
+    return address;
+  endfunction
+
+  // A node write during the between-sample work leaves open whether the
+  // next sample's correction used the old or the new word. The bench keeps
+  // the result of each and takes the one that the pose shows.
+  bit node_write_pending = 1'b0;
+  int node_write_address;
+  logic [31:0] node_write_old;
+  bit branch_pending = 1'b0;
+  logic [5:0] branch_axes;
+  logic signed [47:0] branch_pose[6];
+  longint branch_corr[6];
+  logic [143:0] branch_force;
+  logic [24:0] branch_state[12];
+  int node_cases_old = 0;
+  int node_cases_new = 0;
+
   // Account for the sample that the rise at edge rise started, from the
   // counts and seen bits that this rise latched.
   function automatic void account_sample(input longint rise, input bit first, input string what);
     longint dy[16];
+    longint dy_other[6];
+    longint corr_used[16];
+    longint corr_other[6];
+    bit either = 1'b0;
     int limit = (limit_register == 4'd0) ? 1 : int'(limit_register);
     sample_setpoint = setpoint_at(rise);
     sample_seen = latched_seen;
+    for (int i = 0; i < 16; i++) corr_used[i] = axis_correction(i, -1, '0);
+    branch_axes = '0;
+    if (node_write_pending && !first) begin
+      for (int i = 0; i < 6; i++) begin
+        corr_other[i] = corr_used[i];
+        corr_used[i] = axis_correction(i, node_write_address, node_write_old);
+        branch_axes[i] = corr_other[i] != corr_used[i];
+      end
+      either = branch_axes != 0;
+      if (!either) fail($sformatf("case %s: the node write leaves every correction of heads 0 to 2 unchanged", what));
+    end
+    node_write_pending = 1'b0;
     if (first) begin
       for (int i = 0; i < 16; i++) begin
         ref_count[i] = latched_extended[i];
+        ref_corr[i] = corr_used[i];
         axis_valid[i] = latched_seen[i / 2];
       end
       for (int j = 0; j < 12; j++) state_model[j] = '0;
@@ -1671,7 +1807,8 @@ module dalby_spc_tb;
     end
     for (int i = 0; i < 16; i++) begin
       if (!latched_seen[i / 2]) axis_valid[i] = 1'b0;
-      dy[i] = 16 * (latched_extended[i] - ref_count[i]);
+      dy[i] = 16 * (latched_extended[i] - ref_count[i]) - (corr_used[i] - ref_corr[i]);
+      if (i < 6) dy_other[i] = 16 * (latched_extended[i] - ref_count[i]) - (corr_other[i] - ref_corr[i]);
       if (axis_valid[i] && (dy[i] >= (longint'(1) <<< 24) || dy[i] < -(longint'(1) <<< 24))) begin
         fail($sformatf("case %s: the set-up makes dy of axis %0d saturate", what, i));
       end
@@ -1694,13 +1831,30 @@ module dalby_spc_tb;
       return;
     end
 
+    // Result with the new node word, kept aside until the pose shows it
+    if (either) begin
+      logic signed [47:0] pose_before[6];
+      for (int k = 0; k < 6; k++) begin
+        pose_before[k] = pose_image[k];
+        pose_image[k] = pose_image[k] + 48'(dy_other[k]);
+        branch_pose[k] = pose_image[k];
+        branch_corr[k] = corr_other[k];
+      end
+      branch_force = servo_force(sample_setpoint);
+      for (int j = 0; j < 12; j++) branch_state[j] = controller_state(j, sample_setpoint);
+      for (int k = 0; k < 6; k++) pose_image[k] = pose_before[k];
+      branch_pending = 1'b1;
+    end
+
     for (int k = 0; k < 6; k++) begin
       pose_image[k] = pose_image[k] + 48'(dy[k]);
       ref_count[k] = latched_extended[k];
+      ref_corr[k] = corr_used[k];
     end
     for (int i = 6; i < 16; i++) begin
       if (!axis_valid[i] && latched_seen[i / 2]) begin
         ref_count[i] = latched_extended[i];
+        ref_corr[i] = corr_used[i];
         axis_valid[i] = 1'b1;
       end
     end
@@ -1709,10 +1863,57 @@ module dalby_spc_tb;
     drop_count = 0;
     samples_model++;
     pose_to_shadow();
-    expect_force(force_model, rise, $sformatf("case %s, sample at edge %0d", what, rise));
-    $display("case %s: strobe at edge %0d, heads 0x%02h, pose moves by %0d %0d %0d %0d %0d %0d", what, rise,
-             latched_seen, dy[0], dy[1], dy[2], dy[3], dy[4], dy[5]);
+    if (either) begin
+      expect_force_either(force_model, branch_force, rise, $sformatf("case %s, sample at edge %0d with the old or the new node word", what, rise));
+    end else begin
+      expect_force(force_model, rise, $sformatf("case %s, sample at edge %0d", what, rise));
+    end
+    $display("case %s: strobe at edge %0d, heads 0x%02h, pose moves by %0d %0d %0d %0d %0d %0d%s", what, rise,
+             latched_seen, dy[0], dy[1], dy[2], dy[3], dy[4], dy[5],
+             choose(either, $sformatf(", or by %0d %0d %0d %0d %0d %0d with the new node word", dy_other[0], dy_other[1],
+                                      dy_other[2], dy_other[3], dy_other[4], dy_other[5]), ""));
   endfunction
+
+  // Take the result that the sample with two possible corrections showed.
+  // The pose words of the axes whose correction differs tell the two apart,
+  // and the force command must agree where it differs.
+  task automatic resolve_branch(input string what);
+    int old_words = 0;
+    int new_words = 0;
+    bit took_new;
+    if (!branch_pending) return;
+    while (force_queue.size() != 0) @(negedge clk_core);
+    branch_pending = 1'b0;
+    for (int k = 0; k < 6; k++) begin
+      logic [47:0] old_pose = pose_image[k];
+      logic [47:0] new_pose = branch_pose[k];
+      logic [31:0] value;
+      if (!branch_axes[k]) continue;
+      shadow_set_either(ADDR_POSE + 2 * k, new_pose[31:0]);
+      read_register(ADDR_POSE + 16'(2 * k), $sformatf("%s, POSE_%0d_LO", what, k), value);
+      if (value === old_pose[31:0]) old_words++;
+      if (value === new_pose[31:0]) new_words++;
+    end
+    if (old_words != 0 && new_words != 0) fail($sformatf("%s: the pose moved with the old node word on some axes and the new one on others", what));
+    took_new = new_words != 0;
+    if (branch_force !== force_model && took_new != force_took_other) begin
+      fail($sformatf("%s: the pose moved with the %s node word, the force command came from the %s one", what,
+                     choose(took_new, "new", "old"), choose(force_took_other, "new", "old")));
+    end
+    if (took_new) begin
+      for (int k = 0; k < 6; k++) begin
+        pose_image[k] = branch_pose[k];
+        ref_corr[k] = branch_corr[k];
+      end
+      force_model = branch_force;
+      state_model = branch_state;
+      node_cases_new++;
+    end else begin
+      node_cases_old++;
+    end
+    pose_to_shadow();
+    $display("%s: the sample used the %s node word", what, choose(took_new, "new", "old"));
+  endtask
 
   // Expected value of an engine or status register once the engine is idle
   function automatic logic [31:0] register_model(input int address);
@@ -1818,6 +2019,59 @@ module dalby_spc_tb;
     end
   endfunction
 
+  // Status reads around an update. Each read is registered at the first
+  // clk_host edge at or after its target, which starts STATUS_READ_FROM
+  // cycles from the event and moves one cycle later in each case. Either
+  // value is right, and the sweep must see both. The strobe is requested
+  // STATUS_READ_LEAD cycles ahead, so that a read can come before the rise.
+  localparam int STATUS_READ_FROM = -9;
+  localparam int STATUS_READ_CASES = 10;
+  localparam int STATUS_READ_LEAD = 16;
+  string status_read_name[4] = '{"STATUS at the rise", "IGNORED at a busy strobe", "STICKY at a busy strobe", "SAMPLES at the acceptance"};
+  int status_read_before[4] = '{0, 0, 0, 0};
+  int status_read_after[4] = '{0, 0, 0, 0};
+
+  task automatic read_around(input logic [15:0] address, input real reference, input real offset,
+                             input logic [31:0] old_value, input logic [31:0] new_value, input int kind, input string what);
+    access_t result;
+    real registered;
+    main_wants_port = 1'b1;
+    host_acquire(1'b1);
+    do @(negedge clk_host); while ($realtime + HOST_PERIOD / 2.0 < reference + offset);
+    host_do(1'b0, address, 32'h0, result);
+    host_release();
+    main_wants_port = 1'b0;
+    registered = result.start_time + HOST_PERIOD / 2.0 - reference;
+    if (result.err) fail($sformatf("%s: read of 0x%04h ended with reg_err", what, address));
+    if (result.rdata === old_value) status_read_before[kind]++;
+    else if (result.rdata === new_value) status_read_after[kind]++;
+    else fail($sformatf("%s: read of %s registered %0.2f ns from the update's reference returned 0x%08h, expected 0x%08h before or 0x%08h after it",
+                        what, status_read_name[kind], registered, result.rdata, old_value, new_value));
+    $display("%s: %s registered %0.2f ns from the reference, %s value 0x%08h", what, status_read_name[kind], registered,
+             choose(result.rdata === old_value, "old", "new"), result.rdata);
+  endtask
+
+  // In a normal sample with three lanes the interpolator reads the first
+  // nodes of head h, on plate h, in the cycle that ends at clk_core edge
+  // MAP_READ_CYCLE + MAP_READ_STEP * h after the rise. A write presented
+  // NODE_WRITE_FROM + n cycles from that edge reaches the macro about six
+  // cycles before the read for n = 0, so the cases sweep it across the read.
+  localparam int MAP_READ_CYCLE = 964;
+  localparam int MAP_READ_STEP = 15;
+  localparam int NODE_WRITE_FROM = -14;
+  localparam int NODE_WRITE_CASES = 8;
+
+  // A host access passes a clk_host register and two synchronizer flops
+  // before clk_core decodes it, and a host reset passes two synchronizer
+  // flops. A write registered WAITING_WRITE_AT cycles less one clk_host
+  // period from the read's edge reaches the macro in the cycle of the read,
+  // and a host reset asserted WAITING_RESET_AT cycles from that edge
+  // reaches clk_core in the same cycle. Neither shows at the ports, so the
+  // check accepts the old or the new word.
+  localparam real WAITING_WRITE_AT = -4.5;
+  localparam real WAITING_RESET_AT = -2.5;
+  int node_write_turn = 0;
+
   real fault_taken_at;
   real fault_refused_at;
   bit fault_taken_seen = 1'b0;
@@ -1836,6 +2090,7 @@ module dalby_spc_tb;
     longint rise;
     bit sent;
     int address;
+    real rise_time;
     string what = $sformatf("case %s", entry.what);
 
     // Before the rise
@@ -1905,10 +2160,18 @@ module dalby_spc_tb;
     // between the last write taken and the first refused. The write is
     // presented half a clk_host period before that edge, so the edge
     // registers it.
-    if (entry.during == DURING_FAULT_WRITE) begin
+    if (entry.during == DURING_FAULT_WRITE || entry.during == DURING_STICKY_WRITE || entry.during == DURING_WAITING_WRITE) begin
       real target = (fault_taken_at + fault_refused_at) / 2.0;
       real best = 1.0e9;
       int delay = 0;
+      if (entry.during == DURING_STICKY_WRITE) begin
+        if (!fault_taken_seen || !fault_refused_seen || fault_refused_at - fault_taken_at >= core_period) begin
+          fail($sformatf("%s: the enable writes did not find the fault's cycle", what));
+        end
+        target = (entry.offset == 0) ? (fault_refused_at - core_period + fault_taken_at) / 2.0
+                                     : (fault_refused_at + fault_taken_at + core_period) / 2.0;
+      end
+      if (entry.during == DURING_WAITING_WRITE) target = (MAP_READ_CYCLE + MAP_READ_STEP * entry.offset + WAITING_WRITE_AT) * core_period - HOST_PERIOD;
       while ((head_reached | ~stream_mask) != 8'hFF) @(negedge clk_core);
       wait_quiet();
       @(negedge clk_core);
@@ -1932,8 +2195,27 @@ module dalby_spc_tb;
     end
 
     wait_quiet();
-    strobe_delayed(entry.delay >= 0, random_setpoint(), (entry.delay > 0) ? entry.delay : 0, rise);
+    if (entry.during == DURING_STATUS_READS) begin
+      real predicted;
+      while ((head_reached | ~stream_mask) != 8'hFF) @(negedge clk_core);
+      @(negedge clk_core);
+      wait_time(0.1);
+      predicted = $realtime - 0.1 + (STATUS_READ_LEAD + 1.5) * core_period;
+      fork
+        begin
+          repeat (STATUS_READ_LEAD) @(negedge clk_core);
+          wait_time(0.1);
+          strobe_delayed(entry.delay >= 0, random_setpoint(), (entry.delay > 0) ? entry.delay : 0, rise);
+        end
+        read_around(ADDR_STATUS, predicted, (STATUS_READ_FROM + entry.offset) * core_period,
+                    register_model(ADDR_STATUS), 32'h2, 0, what);
+      join
+      if (last_strobe_time - predicted > 0.01 || predicted - last_strobe_time > 0.01) fail($sformatf("%s: the rise came at %0.3f ns, not at %0.3f ns as planned", what, last_strobe_time, predicted));
+    end else begin
+      strobe_delayed(entry.delay >= 0, random_setpoint(), (entry.delay > 0) ? entry.delay : 0, rise);
+    end
     servo_rise = rise;
+    rise_time = last_strobe_time;
     state_before = state_model;
     force_before = force_model;
     account_sample(rise, entry.first, entry.what);
@@ -1982,6 +2264,134 @@ module dalby_spc_tb;
         shadow_set(ADDR_CTRL, 32'h0);
         servo_enabled_known = 1'b0;
         $display("%s: CTRL.ENABLE registered %0.2f ns after the rise, %s", what, registered, choose(result.err, "reg_err", "taken"));
+      end
+
+      // A write of 1 to STICKY.DROP_LIMIT that lands in the fault's cycle,
+      // or one cycle later. The enable writes showed which registration
+      // times land in that cycle, so the ports tell the two apart.
+      DURING_STICKY_WRITE: begin
+        access_t result;
+        real registered;
+        main_wants_port = 1'b1;
+        host_acquire(1'b1);
+        while ($realtime < fault_edge - HOST_PERIOD / 2.0 - 0.05) @(negedge clk_host);
+        host_do(1'b1, ADDR_STICKY, 32'h8, result);
+        host_release();
+        main_wants_port = 1'b0;
+        registered = result.start_time + HOST_PERIOD / 2.0 - last_strobe_time;
+        if (result.err) fail($sformatf("%s: the STICKY write ended with reg_err", what));
+        if (entry.offset == 0 && !(registered > fault_refused_at - core_period && registered <= fault_taken_at)) begin
+          fail($sformatf("%s: the write was registered %0.2f ns after the rise, outside the fault's cycle (%0.2f to %0.2f ns)",
+                         what, registered, fault_refused_at - core_period, fault_taken_at));
+        end
+        if (entry.offset != 0 && !(registered >= fault_refused_at && registered < fault_taken_at + core_period)) begin
+          fail($sformatf("%s: the write was registered %0.2f ns after the rise, outside the cycle after the fault (%0.2f to %0.2f ns)",
+                         what, registered, fault_refused_at, fault_taken_at + core_period));
+        end
+        if (entry.offset != 0) sticky_model[3] = 1'b0;
+        $display("%s: STICKY write of 0x8 registered %0.2f ns after the rise, DROP_LIMIT must read %0d", what, registered, sticky_model[3]);
+        wait_engine_idle(what);
+        main_read_expect(ADDR_STICKY, register_model(ADDR_STICKY), $sformatf("%s, STICKY", what));
+      end
+
+      // IGNORED or STICKY read around a busy strobe, and SAMPLES around the
+      // acceptance of the sample
+      DURING_STATUS_READS: begin
+        real predicted;
+        longint busy_rise;
+        logic [15:0] counter = (entry.offset % 2 == 0) ? ADDR_IGNORED : ADDR_STICKY;
+        logic [31:0] old_value;
+        model_write(ADDR_STICKY, 32'h4);
+        old_value = register_model(counter);
+        ignored_model++;
+        sticky_model[2] = 1'b1;
+        while (core_cycle < rise + 60 - STATUS_READ_LEAD) @(negedge clk_core);
+        @(negedge clk_core);
+        wait_time(0.1);
+        predicted = $realtime - 0.1 + (STATUS_READ_LEAD + 1.5) * core_period;
+        fork
+          begin
+            repeat (STATUS_READ_LEAD) @(negedge clk_core);
+            wait_time(0.1);
+            strobe(1'b0, '0, busy_rise);
+          end
+          read_around(counter, predicted, (STATUS_READ_FROM + entry.offset) * core_period, old_value,
+                      register_model(counter), (counter == ADDR_IGNORED) ? 1 : 2, what);
+        join
+        if (last_strobe_time - predicted > 0.01 || predicted - last_strobe_time > 0.01) fail($sformatf("%s: the busy strobe rose at %0.3f ns, not at %0.3f ns as planned", what, last_strobe_time, predicted));
+        servo_rise = busy_rise;
+        read_around(ADDR_SAMPLES, rise_time + last_latency * core_period, (STATUS_READ_FROM + entry.offset) * core_period,
+                    samples_model - 1, samples_model, 3, what);
+      end
+
+      // A map write that the interpolator's read of its plate holds back,
+      // cut short by a host reset that reaches clk_core in the cycle of the
+      // wait
+      DURING_WAITING_WRITE: begin
+        access_t result;
+        bit ok;
+        int plate = entry.offset;
+        int row = 2 * rand_range(8, 15) + $urandom_range(0, 1);
+        int target = node_address(plate, row, rand_range(0, 31));
+        int other = node_address(plate, row ^ 2, rand_range(0, 31));
+        int words[2] = '{target, other};
+        logic [31:0] data = $urandom;
+        real reset_at = last_strobe_time + (MAP_READ_CYCLE + MAP_READ_STEP * plate + WAITING_RESET_AT) * core_period;
+        foreach (words[i]) begin
+          if (!shadow_known(words[i])) begin
+            shadow_track(words[i]);
+            main_access(1'b1, 16'(words[i]), $urandom, $sformatf("%s, set-up", what), result, ok);
+          end
+        end
+        main_wants_port = 1'b1;
+        host_acquire(1'b1);
+        while ($realtime < fault_edge - HOST_PERIOD / 2.0 - 0.05) @(negedge clk_host);
+        fork
+          begin
+            host_do(1'b1, 16'(target), data, result);
+            ok = judge(1'b1, target, data, result, 1'b0, $sformatf("%s, waiting write", what));
+          end
+          begin
+            wait_time(reset_at - $realtime);
+            rst_host_n = 1'b0;
+            wait_time(RESET_MIN_HOST_CYCLES * HOST_PERIOD);
+            rst_host_n = 1'b1;
+          end
+        join
+        $display("%s: write of 0x%04h registered %0.2f ns after the rise, host reset at %0.2f ns, %s", what, target,
+                 result.start_time + HOST_PERIOD / 2.0 - last_strobe_time, reset_at - last_strobe_time,
+                 choose(result.aborted, "cut short", "completed before the reset"));
+        host_do(1'b0, 16'(other), 32'h0, result);
+        ok = judge(1'b0, other, 32'h0, result, 1'b0, $sformatf("%s, read of the same macro at the release", what));
+        if (!ok) fail($sformatf("%s: the read presented at the release did not return its data", what));
+        host_do(1'b0, 16'(target), 32'h0, result);
+        ok = judge(1'b0, target, 32'h0, result, 1'b0, $sformatf("%s, written word after the reset", what));
+        host_release();
+        main_wants_port = 1'b0;
+        if (!ok) fail($sformatf("%s: the read of the written word did not complete", what));
+        $display("%s: the word reads 0x%08h after the reset, the %s word", what, result.rdata, choose(result.rdata === data, "new", "old"));
+        wait_engine_idle(what);
+        main_access(1'b0, 16'(target), 32'h0, $sformatf("%s, written word after the sample", what), result, ok);
+        main_access(1'b0, 16'(other), 32'h0, $sformatf("%s, other word after the sample", what), result, ok);
+      end
+
+      // A write to the heaviest node of one of heads 0 to 2 while the
+      // between-sample work reads it for the next sample
+      DURING_NODE_WRITE: begin
+        int head = node_write_turn % 3;
+        int node;
+        logic [31:0] old;
+        logic [15:0] step = (node_write_turn % 2 == 0) ? 16'h0300 : -16'h0300;
+        int from = MAP_READ_CYCLE + MAP_READ_STEP * head + NODE_WRITE_FROM + entry.offset;
+        node = heaviest_node(head);
+        old = shadow_value[node];
+        node_write_turn++;
+        while (core_cycle < rise + from) @(negedge clk_core);
+        node_write_pending = 1'b1;
+        node_write_address = node;
+        node_write_old = old;
+        main_write(16'(node), {old[31:16] + step, old[15:0] - step});
+        $display("%s: node 0x%04h of head %0d written from %0d cycles after the rise", what, node, head, from);
       end
       default: ;
     endcase
@@ -2039,6 +2449,7 @@ module dalby_spc_tb;
 
     // Every status register once the engine is idle
     wait_engine_idle(what);
+    resolve_branch(what);
     if (!enable_model) begin
       shadow_set(ADDR_CTRL, 32'h0);
       servo_enabled_known = 1'b0;
@@ -2052,6 +2463,9 @@ module dalby_spc_tb;
   task automatic sample_sequence_cases(input int fault_writes);
     logic [15:0] counters[3] = '{ADDR_SAMPLES, ADDR_DROPS, ADDR_IGNORED};
     logic [31:0] values[3];
+    int status_end;
+    int node_end;
+    int search_end;
 
     $display("phase: sample sequence cases");
     model_write(ADDR_CTRL, 32'h0);
@@ -2113,6 +2527,30 @@ module dalby_spc_tb;
     add_case("busy with the servo disabled", 0, 8'hFF, 300, BEFORE_NOTHING, -1, DURING_DISABLE, READ_NONE);
     add_case("seen bits after a strobe with the servo off", 1, 8'h3F, 0, BEFORE_OFF_STROBE, -1, DURING_NOTHING, READ_ROTATE);
 
+    // STATUS, IGNORED or STICKY and SAMPLES read around their updates, one
+    // clk_core cycle later in each case
+    for (int n = 0; n < STATUS_READ_CASES; n++) begin
+      add_case("status reads around their updates", 0, 8'hFF, 300, BEFORE_NOTHING, -1, DURING_STATUS_READS, READ_NONE);
+      cases[cases.size() - 1].offset = n;
+    end
+    status_end = cases.size();
+
+    // A map node that the interpolator reads, written at a later cycle in
+    // each case, and a sample after the last write
+    for (int n = 0; n < NODE_WRITE_CASES; n++) begin
+      add_case("node write while the interpolator reads it", 0, 8'hFF, 300, BEFORE_NOTHING, -1, DURING_NODE_WRITE, READ_NONE);
+      cases[cases.size() - 1].offset = n;
+    end
+    add_case("after the node writes", 0, 8'hFF, 300, BEFORE_NOTHING, -1, DURING_NOTHING, READ_NONE);
+    node_end = cases.size();
+
+    // Host resets while a map write waits for the interpolator, on plates
+    // 0 to 2
+    for (int n = 0; n < 3; n++) begin
+      add_case("host reset while a map write waits", 0, 8'hFF, 300, BEFORE_NOTHING, -1, DURING_WAITING_WRITE, READ_NONE);
+      cases[cases.size() - 1].offset = n;
+    end
+
     // CTRL.ENABLE written to 1 around the cycle in which the drop limit sets
     // STATUS.FAULT. A write that lands first ends without reg_err and the
     // fault then clears the enable, and one that lands later ends with
@@ -2128,6 +2566,16 @@ module dalby_spc_tb;
       add_case("session before the fault", 1, 8'hFF, 0, BEFORE_FAULT, -1, DURING_NOTHING, READ_NONE);
       add_case("enable written around the fault", 0, 8'hFF, 200, BEFORE_NOTHING, -1, DURING_FAULT_WRITE, READ_NONE);
     end
+    search_end = cases.size();
+
+    // A write of 1 to STICKY.DROP_LIMIT in the fault's cycle, where the
+    // event wins, and one cycle later, where the write clears the bit
+    for (int n = 0; n < 2; n++) begin
+      add_case("session before the fault", 1, 8'hFF, 0, BEFORE_FAULT, -1, DURING_NOTHING, READ_NONE);
+      add_case(n == 0 ? "STICKY.DROP_LIMIT written in the fault's cycle" : "STICKY.DROP_LIMIT written a cycle after the fault",
+               0, 8'hFF, 200, BEFORE_NOTHING, -1, DURING_STICKY_WRITE, READ_NONE);
+      cases[cases.size() - 1].offset = n;
+    end
 
     // A STATE read while a first sample clears a controller state that an
     // accepted sample left. These cases come last, so that a failure here
@@ -2137,7 +2585,18 @@ module dalby_spc_tb;
     add_case("STATE read while a first sample runs", 1, 8'hFF, 0, BEFORE_NOTHING, -1, DURING_NOTHING, READ_STATE);
 
     foreach (cases[n]) begin
-      if (n == cases.size() - 3) begin
+      if (n == status_end) begin
+        foreach (status_read_name[kind]) begin
+          if (status_read_before[kind] == 0 || status_read_after[kind] == 0) begin
+            fail($sformatf("status reads: %s read %0d times before and %0d times after its update, the sweep must see both",
+                           status_read_name[kind], status_read_before[kind], status_read_after[kind]));
+          end
+        end
+      end
+      if (n == node_end && (node_cases_old == 0 || node_cases_new == 0)) begin
+        fail($sformatf("node writes: %0d samples used the old word and %0d the new one, the sweep must see both", node_cases_old, node_cases_new));
+      end
+      if (n == search_end) begin
         if (!fault_taken_seen || !fault_refused_seen || fault_refused_at - fault_taken_at >= core_period) begin
           fail($sformatf("enable against the fault: the last write taken and the first refused were registered %0.2f and %0.2f ns after the rise, not within a clk_core period",
                          fault_taken_at, fault_refused_at));
@@ -2192,6 +2651,62 @@ module dalby_spc_tb;
     servo_rise = rise;
     wait_engine_idle("head words during a core reset");
     main_read_expect(ADDR_HEADS, 32'h003F_FF7F, "first sample after head 7 sent only during a core reset, HEADS");
+  endtask
+
+  // A strobe that is high when a core reset ends is not a rise until it has
+  // been sampled 0. Head 7 sends a word in every cycle from inside a minimum
+  // core reset until the word sampled at clk_core edge last after the
+  // release, with the strobe low or held high across the release. A rise
+  // taken from the high strobe would latch and clear the seen bits of the
+  // first words after the release, so the first sample after it must show
+  // head 7 in HEADS exactly as with the strobe low.
+  localparam int STROBE_RELEASE_EDGES = 5;
+
+  task automatic strobe_high_at_core_release();
+    logic [31:0] targets[16];
+    logic [31:0] heads[2];
+    int unseen = 0;
+    int seen = 0;
+    longint rise;
+    $display("phase: strobe high when a core reset ends");
+    for (int last = 1; last <= STROBE_RELEASE_EDGES; last++) begin
+      for (int high = 0; high < 2; high++) begin
+        for (int i = 0; i < 16; i++) targets[i] = head_current[i] + 32'd1000;
+        heads_start(8'h80, targets, 4);
+        repeat (4) @(negedge clk_core);
+        wait_time(0.1);
+        servo_strobe = high[0];
+        rst_core_n = 1'b0;
+        repeat (int'(RESET_MIN_HOST_CYCLES * HOST_PERIOD / core_period) + 1) @(negedge clk_core);
+        wait_time(0.1);
+        rst_core_n = 1'b1;
+
+        // The word driven at the last negative edge is sampled at edge last
+        repeat (last - 1) @(negedge clk_core);
+        wait_time(0.1);
+        stream_mask = '0;
+        repeat (20) @(negedge clk_core);
+        servo_strobe = 1'b0;
+        while (core_in_reset_tail()) @(negedge clk_core);
+
+        main_write(ADDR_CTRL, 32'h1);
+        strobe(1'b0, '0, rise);
+        servo_rise = rise;
+        wait_engine_idle("strobe high at the core release");
+        read_register(ADDR_HEADS, "strobe high at the core release", heads[high]);
+        $display("strobe %s at the core release, head 7 words up to edge %0d after it: HEADS 0x%08h",
+                 choose(high, "high", "low"), last, heads[high]);
+      end
+      if (heads[1] !== heads[0]) begin
+        fail($sformatf("HEADS 0x%08h after a strobe held high across the core release, 0x%08h with the strobe low (head 7 words up to edge %0d after the release)",
+                       heads[1], heads[0], last));
+      end
+      if (heads[0][7]) seen++;
+      else unseen++;
+    end
+    if (seen == 0 || unseen == 0) begin
+      fail($sformatf("strobe high at the core release: head 7 seen after %0d and unseen after %0d of the releases, the sweep must see both", seen, unseen));
+    end
   endtask
 
   // Vector-driven runs
@@ -2416,6 +2931,7 @@ module dalby_spc_tb;
         run_samples(1);
         traffic_stop();
         head_words_in_core_reset();
+        strobe_high_at_core_release();
       end
       "reset_host": begin
         directed_setup();
