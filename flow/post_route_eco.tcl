@@ -209,9 +209,17 @@ for {set round 1} {$round <= $last_round + 1} {incr round} {
     set pins_before [eco_net_pins $block]
 
     # Repair slew, capacitance, setup and hold on the extracted wires
+    # repair_design runs in the first round only. It counts an antenna
+    # diode as a fanout load, and in run route-9 its second round buffered
+    # 39 nets that only the first round's diodes put over the fanout limit
+    # of 8. It judged the new buffers without wires, and they drove up to
+    # 6.5 ns of slew and took setup to -0.629 ns. Later rounds split the
+    # nets that extraction puts over a limit and repair timing.
     global_route -start_incremental
     puts "eco: round $round, [eco_split_nets $block] nets split"
-    repair_design_helper
+    if {$round == 1} {
+        repair_design_helper
+    }
     repair_timing_helper
     detailed_placement
     check_placement -verbose
