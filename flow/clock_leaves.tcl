@@ -94,3 +94,49 @@ foreach net [$block getNets] {
     incr split_leaves
 }
 puts "clock_leaves: $split_leaves leaves split under $leaf_buffers buffers"
+
+# Give a register far down a trunk net a buffer of its own
+# The tree builder hangs a few registers on nets that drive leaf buffers.
+# In run route-9 one of them sat 390 um from its driver, at the end of a
+# net with six leaf buffers, and its clock pin reached 301 ps at typical.
+# A register more than 200 um from its trunk driver gets a leaf buffer
+# beside it, at the depth of its neighbours on the leaf nets.
+set far_span [ord::microns_to_dbu 200.0]
+set far_registers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    set registers {}
+    set buffers 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            set driver $inst
+        } elseif {[string match clkload* [$inst getName]]} {
+            continue
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+            lappend registers $inst
+        } else {
+            incr buffers
+        }
+    }
+    if {$driver eq "" || !$buffers || ![llength $registers]
+            || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+        continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    foreach inst $registers {
+        lassign [$inst getLocation] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= $far_span} {
+            continue
+        }
+        insert_buffer -buffer_cell $leaf_buffer -net [get_nets [$net getName]] \
+            -load_pins [get_pins "[$inst getName]/CLK"] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name "clkfar_$far_registers" -net_name "clkfar_net_$far_registers"
+        incr far_registers
+    }
+}
+puts "clock_leaves: $far_registers registers far down a trunk net get their own buffer"

@@ -72,8 +72,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_INPUTS)/flow/pre_global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Timing repair on the routed block, on extracted wires
-# Antennas are repaired in the same hook after the last timing change, so
-# the flow's own antenna repair is skipped at both routing stages.
+# Antennas are repaired in the same hook at the end of each repair round,
+# so the flow's own antenna repair is skipped at both routing stages.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_INPUTS)/flow/post_route_eco.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
