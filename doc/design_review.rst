@@ -402,6 +402,22 @@ sign-off and the records of run route-3.
        The tree nets that the SRAM clocks move to lie up to 305 um from the
        pins, and their wire delay is not counted when a net is chosen.
      - medium
-     - none yet
-     - clock_skew, route-7 and route-8
-     - failed
+     - Each SRAM tries the nearest tree nets, measures its clock pin's
+       arrival with the wire on each, and keeps the one nearest 0.4 ns
+       ahead. The move follows the leaf split and averages the clk_core
+       registers alone, as the check does.
+     - clock_skew, route-9
+     - ROUTE9_LEAD
+   * - 34
+     - The repair after routing left nets over the slew and capacitance
+       limits at sign-off (route-8: 9 pins each). Without estimated
+       parasitics (EST-0027) repair_design only resized the nets that
+       extraction put over a limit, the last round's new repeaters were
+       read only afterwards, and the antenna repair after the last reading
+       added diodes and rerouted nets that no reading saw.
+     - medium
+     - Each net that extraction puts over a limit is split behind a buffer.
+       The antenna repair ends every round, so the next reading holds its
+       diodes. Up to four rounds run, and a last reading follows.
+     - slack and electrical checks, route-9
+     - ROUTE9_ECO

@@ -284,3 +284,10 @@ for {set round 1} {$round <= $last_round + 1} {incr round} {
         detailed_route {*}$::all_args
     }
 }
+
+# Route once more after the last reading
+# extract_parasitics drops the router's patches from the wires, and in run
+# route-9 the database written after the last reading had none: sign-off's
+# routing check found 16,856 Metal2 and 2,518 Metal3 and Metal4 minimum-area
+# violations. The router writes every wire back with its patches.
+detailed_route {*}$::all_args
