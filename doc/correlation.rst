@@ -19,33 +19,49 @@ correlation scripts of the present method were run on route-5's databases
 after the run. Timing is at the slow corner in functional mode unless a
 line says otherwise.
 
-Run route-8 is the first run whose set-up holds route-5's weighted fit. Its
-own scripts, run as part of its ``make signoff``, give:
+Runs route-9 and route-10 hold route-5's weighted fit in their set-up.
+Route-10 is route-9 rebuilt from the clock tree with the fixes of its
+record. Their own scripts, run as part of each ``make signoff``, give:
 
-.. list-table:: Route-8
+.. list-table:: Route-9 and route-10
    :header-rows: 1
 
    * - Target
-     - Measured in route-8
-     - Result
+     - Measured in route-9
+     - Measured in route-10
+     - Result in route-10
    * - Layer R and C within 5%
-     - C in use within 4.4% of the fit on Metal2 to Metal5 (Metal4 -4.4%),
-       R within 0.6%, vias within 0.2%; Metal1 -2.3% with a 95% interval
-       of +-2.8%, not determined
+     - C within 0.7% on Metal2, Metal3 and Metal5, Metal4 -5.1%; R within
+       0.2%, vias within 0.3%; Metal1 -0.4% with an interval of +-3.1%,
+       not determined. Read on a database whose wires had lost their
+       router patches (see the route-9 record)
+     - C within 0.8% on Metal2, Metal3 and Metal5, Metal4 -4.7%; R within
+       0.3%, vias within 0.2%; Metal1 +1.4% with an interval of +-4.1%,
+       not determined
      - FAIL (Metal1 only)
    * - Global-route slack within 0.25 ns, 500 endpoints
-     - largest difference 1.097 ns, mean 0.586 ns, mean signed -0.585 ns
+     - largest difference 1.011 ns, mean 0.593 ns, mean signed -0.542 ns,
+       443 endpoints above 0.25 ns
+     - largest difference 1.024 ns, mean 0.524 ns, mean signed -0.499 ns,
+       387 endpoints above 0.25 ns
      - FAIL
    * - Post-route WNS against post-CTS WNS less 0.6 ns
-     - +0.558 ns (global route: +0.472 ns against a margin of 0)
+     - +0.301 ns (placement 0.729, tree 0.711, global route 0.073, routed
+       0.412 ns)
+     - +0.195 ns (placement 0.729, tree 0.711, global route 0.069, routed
+       0.305 ns; global route +0.236 ns against a margin of 0)
      - PASS
    * - SRAM clock lead 0.4 ns within 0.15 ns
-     - 0.248 to 0.496 ns after the tree, 0.239 to 0.572 ns after routing
-       (slow corner; the routed figures were measured afterwards on route-8's
-       final database, since the check stopped at the tree's failure)
-     - FAIL
+     - 0.371 to 0.419 ns after the tree, 0.288 to 0.489 ns after routing
+       (slow corner)
+     - 0.372 to 0.419 ns after the tree, 0.282 to 0.475 ns after routing
+       (slow corner)
+     - PASS
 
-The detail below is route-5's, and its figures differ from route-8's by the
+Route-8, the first run with the fit, read Metal2 to Metal5 within 4.4% and
+Metal1 at -2.3% +- 2.8%, and a largest slack difference of 1.097 ns.
+
+The detail below is route-5's, and its figures differ from route-10's by the
 amounts above.
 
 Results

@@ -369,11 +369,11 @@ sign-off and the records of run route-3.
      - The repair aims 0.05 ns past hold and 5% under slew and capacitance,
        may change footprints, runs up to three rounds and passes a little
        global-route overflow to the detailed router.
-     - slack and electrical checks, route-7 and route-8
+     - slack and electrical checks, route-7 to route-10
      - hold passed in route-8 (+0.038 ns); slew and capacitance failed on
        9 pins each, from the last round's new repeaters and the antenna
-       repair after it; the round exit test compares seconds with
-       nanoseconds
+       repair after it (route-8), and passed in route-9 and route-10 after
+       row 34's fix
    * - 31
      - A register-file clock leaf of 616 um kept one buffer, because the tree
        builder had hung a dummy load on it and the leaf split took only
@@ -407,7 +407,8 @@ sign-off and the records of run route-3.
        ahead. The move follows the leaf split and averages the clk_core
        registers alone, as the check does.
      - clock_skew, route-9
-     - ROUTE9_LEAD
+     - passed: 0.371 to 0.419 ns after the tree, 0.288 to 0.489 ns after
+       routing
    * - 34
      - The repair after routing left nets over the slew and capacitance
        limits at sign-off (route-8: 9 pins each). Without estimated
@@ -420,4 +421,24 @@ sign-off and the records of run route-3.
        The antenna repair ends every round, so the next reading holds its
        diodes. Up to four rounds run, and a last reading follows.
      - slack and electrical checks, route-9
-     - ROUTE9_ECO
+     - passed (setup +0.034 ns, hold +0.036 ns, no slew or capacitance
+       violation); route-10, with repair_design in the first round only,
+       clean at its third reading (setup +0.039 ns, hold +0.041 ns)
+   * - 35
+     - The last extracted reading of the repair came after its last
+       detailed route, and extract_parasitics drops the router's patches,
+       so the routed database had none (route-9: 19,374 minimum-area
+       markers in the routing check).
+     - high
+     - The repair routes once more after its last reading.
+     - routing check and DRC, route-10
+     - routing check passed; DRC not finished at this record
+   * - 36
+     - The tree builder hung a register 390 um down a trunk net that
+       drives six leaf buffers, and its clock pin reached 301 ps at typical
+       against 150 ps (route-9).
+     - medium
+     - The leaf split gives each register more than 200 um down a trunk
+       net a buffer beside it (eight in route-9's placement).
+     - clocks check, route-10
+     - passed

@@ -265,7 +265,7 @@ eight vertical strips of the block with equal numbers of flip-flops. The
 stitch writes the chain order to ``scan_chains.txt`` in the flow's report
 folder.
 
-.. list-table:: Scan chains, run route-3
+.. list-table:: Scan chains, run route-9
    :header-rows: 1
 
    * - Chain
@@ -275,16 +275,16 @@ folder.
      - Output
    * - 0 to 7
      - clk_core
-     - 1,410 (chains 0, 2, 5), 1,411 (chains 1, 3, 4, 6, 7)
+     - 1,428 (chains 0, 1, 3, 4, 6), 1,429 (chains 2, 5, 7)
      - scan_in[0] to [7]
      - scan_out[0] to [7]
    * - 8
      - clk_host
-     - 144
+     - 143
      - scan_in[8]
      - scan_out[8]
 
-The scan-shift simulation of route-3 shifted 2,886 cycles at 40 ns through
+The scan-shift simulation of route-9 shifted 2,922 cycles at 40 ns through
 the routed netlist, and every chain passed with its length.
 
 .. list-table:: Test controls

@@ -176,12 +176,34 @@ without macros. An empty cell means that the figure was not measured.
      - route-7.rst
    * - route-8
      - route-7 from the clock tree, leaf split fixed
-     - GDS; sign-off without DRC, rtl and LVS at this record
+     - GDS; sign-off, DRC unfinished when the machine stopped
      - 
      - +0.032 (sign-off, extracted)
      - 0 (sign-off)
      - +0.038 fast (sign-off)
      - 0
-     - DRC running
+     - not finished
      - 61% utilization routed
      - route-8.rst
+   * - route-9
+     - first-sample clear; SRAM clocks measured, repair splits nets
+     - GDS and sign-off; ``make signoff`` from an empty build folder
+     - 
+     - +0.034 (sign-off, extracted)
+     - 0 (sign-off)
+     - +0.036 fast (sign-off)
+     - 0
+     - 64,512 minimum area (no patches), 12 Metal2 width and spacing
+     - 61% utilization routed
+     - route-9.rst
+   * - route-10
+     - route-9 from the clock tree: trunk registers buffered, repair routes after its last reading
+     - GDS and sign-off
+     - 
+     - +0.039 (sign-off, extracted)
+     - 0 (sign-off)
+     - +0.041 fast (sign-off)
+     - 0
+     - DRC not finished at this record
+     - 61% utilization routed
+     - route-10.rst

@@ -1,0 +1,124 @@
+Release 1.0
+===========
+
+Release 1.0 of ``dalby_spc`` goes out from the best routed database, run route-10.
+The block is not signed off: route-10's DRC had not finished when this
+record was written, and two correlation targets of the specification
+are open.
+
+Source
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Commit of the layout
+     - ad99422 (flow, constraints and RTL as on main at this release)
+   * - Run
+     - route-10: ``make signoff`` in a fresh clone, whose build folder took
+       route-9's databases up to placement (route-9 is ``make signoff`` of
+       4cc6b36 from an empty build folder; no synthesis, floorplan or
+       placement input differs between the two commits)
+   * - Verdict
+     - none yet (DRC running); route-9: SIGNOFF FAIL, routing, drc, clocks
+   * - ``6_final.gds``, sha256
+     - 712d9245aca873fc9a4a044c47cf95311fcfe228402634d6b042adeaee23ba37
+   * - ``6_final.odb``, sha256
+     - bf92f6427e531d0343e19216845d79c3bf8ef97d16a554c91db30ab6136c454c
+
+Both files stay in the run's build folder and are not committed. ``make
+signoff`` rebuilds them, and the hand-off views in ``build/views``, from
+the committed files.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Route-10
+   * - setup, slow corner
+     - slack >= 0 at 8.620 ns
+     - +0.039 ns in func, +1.421 ns in shift
+   * - hold, fast corner
+     - slack >= 0
+     - +0.041 ns
+   * - slew, capacitance, fanout
+     - within the limits
+     - passed
+   * - clock-pin slew, typical
+     - 150 ps
+     - passed
+   * - latency
+     - 600 cycles
+     - 464 cycles
+   * - die area
+     - at most 3,490,200 um2
+     - 3,490,145 um2
+   * - router's rules, antennas
+     - clean
+     - clean
+   * - kit DRC
+     - clean
+     - not finished at this record
+   * - LVS
+     - clean
+     - clean
+   * - static IR drop
+     - 3% per rail
+     - passed
+   * - bench, coverage, mutants, gate simulation
+     - every run passes, 90% lines and branches, 26 of 30 and 14 of 20
+     - passed; 96.6% lines, 94.1% branches, 30 of 30 and 19 of 20
+   * - scan shift, four-state
+     - every chain shifts, no unknown control output
+     - passed
+   * - layer R and C against extraction
+     - within 5%
+     - Metal2 to Metal5 within 4.7%, R within 0.3%; Metal1 not determined
+       (+-4.1%)
+   * - global-route slack against extraction, 500 endpoints
+     - within 0.25 ns
+     - 1.024 ns at most, mean 0.524 ns
+   * - route WNS against CTS WNS less its margin
+     - >= 0
+     - +0.195 ns
+   * - SRAM clock lead
+     - 0.4 ns within 0.15 ns
+     - 0.282 to 0.475 ns
+
+Release check
+-------------
+
+``signoff run --release`` has not run. It compares its figures with the
+record in ``runs/signoff.csv``, so it must follow a recording run of the
+same build, and each takes about 1.5 hours on this block. The rows of
+``signoff/pending`` would fail it in any case, because a release allows
+nothing open.
+
+Open
+----
+
+* The layer capacitance of Metal1 is not determined by this block's wire,
+  so the 5% target is not shown for it.
+* Global-route slack stays up to 1.0 ns pessimistic against extraction.
+* One mutant survives (``solve_live`` held at 1 in ``ne_issuing``), with no
+  proof of equivalence.
+* ``runs/signoff.csv`` holds route-9's figures, since route-10's recording run had not ended.
+* Route-10's DRC, and so its verdict, had not come when this record was
+  written.
+
+Closed since route-8
+--------------------
+
+* The first-sample clear (RTL) is in the layout.
+* Slew and capacitance after routing, by the split of over-limit nets and
+  antenna repair inside each repair round.
+* The SRAM clock lead, by measuring each SRAM's arrival on candidate nets.
+* The router's patches, by a last detailed route after the last reading.
+* The clock-pin slew of registers far down trunk nets.
+* The five interface rules that no testbench run checked.

@@ -8,29 +8,30 @@ handover, and runs a 12-state feedback to a six-axis force command. The
 block, `dalby_spc`, is one flat hard block on IHP SG13G2 at 116 MHz with
 nine 512x32 SRAMs, built with OpenROAD-flow-scripts.
 
-![Routed dalby_spc, run route-8](runs/route-8.png)
+![Routed dalby_spc, run route-10](runs/route-10.png)
 
-The picture shows the routed block of run route-8 (Metal1 to Metal5 and
+The picture shows the routed block of run route-10 (Metal1 to Metal5 and
 the TopMetal1 supply straps): the four grid-plate macro pairs in the
 corners, the coefficient macro at the north centre, and the logic between
 them.
 
-**Status: not signed off.** The latest layout run is route-8, a
-`make signoff` of commit f58c0f9 that reused route-7's databases up to
-placement and rebuilt the rest, with the testbench and pending list of
-commit f7afa85. Setup and hold pass at every corner in both modes (setup
-+0.032 ns, hold +0.038 ns), and so do clocks, structure, equivalence,
-crossings, constrained endpoints, the scan shift through all nine chains
-and the four-state simulation. Slew and capacitance are still over their
-limits on 9 pins each. The testbench's new sample-sequence cases found a
-design miss, a `STATE` or `FORCE` read during a first sample returning the
-old value, so bench, coverage, mutants and gate simulation were open in
-route-8. The RTL fix (commit 2607518) passes every bench run, coverage and
-mutants, but no layout run has it yet. DRC of route-8 had not finished when
-this page was written, so route-8 has no verdict line and
-`runs/signoff.csv` still holds route-5's figures. rtl, routing,
-LVS and IR pass too. Every open item stands
-in `signoff/pending`.
+**Status: not signed off.** The latest run is route-10, a `make signoff`
+of commit ad99422 that took route-9's databases up to placement (same
+RTL, synthesis, floorplan and placement inputs) and rebuilt the rest.
+Every sign-off check that had reported when this page was written
+passes: setup +0.039 ns and hold +0.041 ns at every corner in both modes,
+slew, capacitance, clocks, routing, LVS, IR, equivalence, rtl, the bench,
+coverage, mutants and gate simulation. The kit's DRC decks were still
+running, so route-10 has no verdict yet. The project's own scripts pass
+except two correlation targets (Metal1's capacitance is not determined,
+and global-route slack is up to 1.0 ns pessimistic), which stand in
+`signoff/pending`.
+
+The complete run before it, route-9 (`make signoff` of commit 4cc6b36
+from an empty build folder), ended SIGNOFF FAIL on routing, drc and
+clocks. Its wires had lost the router's patches in the repair's last
+extraction, and one register clock pin reached 301 ps. Route-10 carries
+the fixes of both. `runs/signoff.csv` holds route-9's figures.
 
 **RTL freeze.** The RTL was frozen at the state of run place-3, with the
 outline for 56% at 1.4:1: a core of 2,187.36 x 1,561.14 um and a die of
@@ -45,27 +46,28 @@ clear one cycle earlier (row 32).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup, slow corner, OCV, 0.26 ns uncertainty | slack >= 0 at 116 MHz (8.620 ns) | +0.032 ns in func, +1.173 ns in shift | route-8 |
-| hold, slow and fast, 50 ps | slack >= 0 | +0.038 ns at fast | route-8 |
-| slew and capacitance, slow | within the Liberty limits | 9 pins over the slew limit (worst 2.95 ns, limit 2.507 ns), 9 over the capacitance limit (worst 455.8 fF, limit 300 fF) | route-8 |
-| clock-pin slew | 150 ps at typical | every pin within | route-8 |
-| strobe-to-command latency | 600 cycles at 3 lanes | 464 cycles, worst sample | bench workload |
+| clk_core setup, slow corner, OCV, 0.26 ns uncertainty | slack >= 0 at 116 MHz (8.620 ns) | +0.039 ns in func, +1.421 ns in shift | route-10 |
+| hold, slow and fast, 50 ps | slack >= 0 | +0.041 ns at fast | route-10 |
+| slew and capacitance, slow | within the Liberty limits | every pin within | route-10 |
+| clock-pin slew | 150 ps at typical | every pin within (route-9: 1 pin at 300.94 ps) | route-10 |
+| strobe-to-command latency | 600 cycles at 3 lanes | 464 cycles, worst sample | route-10 bench |
 | size | plan 54,900 logic cells (hand-off estimate about 31,000) | 54,643 logic cells after synthesis before the per-macro wrapper registers (148 flip-flops more since) | route-5 |
-| die area | at most 3,490,200 um2 | 2,207.36 x 1,581.14 um = 3,490,145 um2 | route-8 |
-| utilization | 56% at 1.4:1 | netlist 56.16% of the frozen core; 58.19% placed cells and macros, fill left out | route-8 |
-| global-route overflow | 0 | 0 | route-8 |
-| antennas | 0 | 0 | route-8 |
-| kit DRC | clean | not finished in route-8; in route-7, with the same grid, 8 of 9 deck parts ended with no violation and 1 was still running; route-5, on the earlier grid, 0 violations | route-7, route-5 |
-| LVS | clean | clean | route-8 |
-| static IR drop | 3% per rail | passed | route-8 |
-| layer R and C before routing against extraction | within 5% | C within 4.4% on Metal2 to Metal5, R within 0.6%; Metal1 not determined (+-2.8%) | route-8 |
-| global-route slack against extracted slack, 500 endpoints | within 0.25 ns | 1.097 ns at most, mean 0.586 ns, estimate pessimistic | route-8 |
-| post-route WNS against post-CTS WNS | no worse than CTS WNS less 0.6 ns | met by 0.558 ns | route-8 |
-| SRAM clock lead | 0.4 ns within 0.15 ns | 0.11 to 0.21 ns after routing | route-8 |
-| scan chains | 8 clk_core + 1 clk_host, each shifts | all nine shift | route-8 |
-| four-state after reset | no unknown control output | none unknown | route-8 |
-| bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | with the first-sample fix: all 7 runs pass, 96.6% lines, 94.1% branches, 30 of 30 and 19 of 20 mutants | RTL of 2607518 |
-| sign-off | SIGNOFF PASS | no verdict: DRC had not finished; electrical open | route-8 |
+| die area | at most 3,490,200 um2 | 2,207.36 x 1,581.14 um = 3,490,145 um2 | route-10 |
+| utilization | 56% at 1.4:1 | netlist 56.15% of the frozen core; 58.21% placed cells and macros, fill left out | route-10 |
+| global-route overflow | 0 | 0 | route-10 |
+| antennas | 0 | 0 | route-10 |
+| router's rules | clean | clean (route-9: 19,391 markers, the wires without patches) | route-10 |
+| kit DRC | clean | not finished at this page (route-9: 64,512 minimum-area errors, wires without patches) | route-10 |
+| LVS | clean | clean | route-10 |
+| static IR drop | 3% per rail | passed | route-10 |
+| layer R and C before routing against extraction | within 5% | C within 4.7% on Metal2 to Metal5, R within 0.3%; Metal1 not determined (+-4.1%) | route-10 |
+| global-route slack against extracted slack, 500 endpoints | within 0.25 ns | 1.024 ns at most, mean 0.524 ns, estimate pessimistic | route-10 |
+| post-route WNS against post-CTS WNS | no worse than CTS WNS less 0.6 ns | met by 0.195 ns | route-10 |
+| SRAM clock lead | 0.4 ns within 0.15 ns | 0.282 to 0.475 ns after routing, slow corner | route-10 |
+| scan chains | 8 clk_core + 1 clk_host, each shifts | all nine shift | route-10 |
+| four-state after reset | no unknown control output | none unknown | route-10 |
+| bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | all 7 runs pass, 96.6% lines, 94.1% branches, 30 of 30 and 19 of 20 mutants | route-10 |
+| sign-off | SIGNOFF PASS | no verdict yet: DRC running; route-9 SIGNOFF FAIL (routing, drc, clocks) | route-10 |
 
 The run records in `runs/` give the cause and fix behind each figure, and
 `doc/correlation.rst` the correlation measurements.
@@ -107,9 +109,9 @@ The IHP SG13G2 PDK must be installed in `$PDK_ROOT/ihp-sg13g2`.
 | `make corr-rc`, `corr-slack`, `corr-stages`, `clock-skew`, `utilization` | the measurements of the correlation record |
 
 `.ci/run` calls `make ci`. Every build goes to `build/`, which you may
-make a link to a scratch folder. In route-5, `make final` took 1 h 55 min
-on 8 threads, and `signoff run` on the result 2 h 6 min, most of it the
-kit's DRC decks. `make ci` took about 20 minutes on a clean clone.
+make a link to a scratch folder. In route-9, `make final` took 2 h 25 min
+on 8 threads from an empty build folder, and `signoff run` on the result
+1 h 28 min, most of it the kit's DRC decks. `make ci` took about 20 minutes on a clean clone.
 
 Sign-off is the `signoff` command alone. Only SIGNOFF PASS signs the block
 off. The project's own scripts cover what the command does not measure
@@ -120,26 +122,18 @@ them stands in for a sign-off check.
 
 Open items with their figures stand in `signoff/pending`. The main ones:
 
-- No layout run has the RTL of main's head. The next step is one
-  `make signoff` from a clean checkout, which takes about four hours with
-  DRC.
-- Slew and capacitance after routing. The repair's last round adds
-  repeaters whose nets it reads only afterwards, and the antenna repair that
-  follows it reroutes nets and adds diodes that the repair never saw. In
-  route-8 the round exit test compared the hold slack in seconds with a
-  bound in nanoseconds, so every run took all three rounds. That test is
-  corrected on main without a run; the other two faults of
-  `flow/post_route_eco.tcl` are not fixed yet.
-- The SRAM clock lead at the slow corner is 0.24 to 0.57 ns after routing,
-  against 0.4 ns within 0.15 ns, with plate 0's pair at 0.24 ns, because
-  the tree nets that the SRAM clocks move to lie up to 305 um away and their
-  wire delay is not counted (route-7, route-8).
-- Layer capacitance is within 5% on Metal2 to Metal5 in route-8, but
-  Metal1's value is not determined by this block's wire (Metal4 read -5.4%
-  in route-6). Global-route slack is up to 1.1 ns off the extracted slack, the estimate
-  pessimistic on short nets. A finer global-route grid halves the mean
-  difference but does not converge (see `doc/correlation.rst`).
+- SIGNOFF PASS. Route-9 failed on routing, drc and clocks; the fixes on
+  main passed every check in route-10 that had reported, and its DRC had
+  not finished at this page.
+- Layer capacitance: Metal1's value is not determined by this block's wire
+  (+-4.1% in route-10, on 1.1% of the wire); Metal2 to Metal5 are within
+  4.7%. Global-route slack is up to 1.0 ns off the
+  extracted slack, the estimate pessimistic on short nets; three attempts
+  have not closed it (see `doc/correlation.rst`).
+- No `signoff run --release` has run: it compares figures with the record,
+  so it must follow a recording run, and both take about 1.5 hours.
 - One mutant survives: the sequencer's `solve_live` held at 1 in
   `ne_issuing`, which shows at no port (see the verification page).
-- Five rules of the interface where requests meet are not checked by any
-  testbench run (listed in `doc/interface.rst`).
+- Two parts of the interface rules cannot be seen at the ports and are not
+  checked: whether a map write cut short by a host reset was still waiting,
+  and the cycle of a `STICKY` event itself (see `doc/interface.rst`).
