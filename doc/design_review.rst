@@ -432,7 +432,7 @@ sign-off and the records of run route-3.
      - high
      - The repair routes once more after its last reading.
      - routing check and DRC, route-10
-     - routing check passed; DRC not finished at this record
+     - routing check passed; DRC 0 errors
    * - 36
      - The tree builder hung a register 390 um down a trunk net that
        drives six leaf buffers, and its clock pin reached 301 ps at typical

@@ -1,10 +1,11 @@
 Release 1.0
 ===========
 
-Release 1.0 of ``dalby_spc`` goes out from the best routed database, run route-10.
-The block is not signed off: route-10's DRC had not finished when this
-record was written, and two correlation targets of the specification
-are open.
+Release 1.0 of ``dalby_spc`` goes out from run route-10, whose sign-off ends
+SIGNOFF PASS. The block is not signed off as the specification asks: two
+of its correlation targets, checked by the project's own scripts, are
+open, and route-10 took route-9's databases up to placement instead of
+starting from an empty build folder.
 
 Source
 ------
@@ -22,7 +23,8 @@ Source
        4cc6b36 from an empty build folder; no synthesis, floorplan or
        placement input differs between the two commits)
    * - Verdict
-     - none yet (DRC running); route-9: SIGNOFF FAIL, routing, drc, clocks
+     - SIGNOFF PASS dalby_spc: 29 passed; not applicable: frozen, rebuilt,
+       levels, faults, record
    * - ``6_final.gds``, sha256
      - 712d9245aca873fc9a4a044c47cf95311fcfe228402634d6b042adeaee23ba37
    * - ``6_final.odb``, sha256
@@ -64,7 +66,7 @@ Targets
      - clean
    * - kit DRC
      - clean
-     - not finished at this record
+     - 0 errors
    * - LVS
      - clean
      - clean
@@ -96,9 +98,9 @@ Release check
 
 ``signoff run --release`` has not run. It compares its figures with the
 record in ``runs/signoff.csv``, so it must follow a recording run of the
-same build, and each takes about 1.5 hours on this block. The rows of
-``signoff/pending`` would fail it in any case, because a release allows
-nothing open.
+same build, and each takes about two hours on this block. Route-10's
+recording run ended too late in the session to start it. It is the first
+step of the next session, on route-10's build.
 
 Open
 ----
@@ -108,9 +110,8 @@ Open
 * Global-route slack stays up to 1.0 ns pessimistic against extraction.
 * One mutant survives (``solve_live`` held at 1 in ``ne_issuing``), with no
   proof of equivalence.
-* ``runs/signoff.csv`` holds route-9's figures, since route-10's recording run had not ended.
-* Route-10's DRC, and so its verdict, had not come when this record was
-  written.
+* ``runs/signoff.csv`` holds route-10's figures, written by its recording run.
+* No `make signoff` of main's head has run from an empty build folder.
 
 Closed since route-8
 --------------------

@@ -49,7 +49,9 @@ Sign-off
    PASS  slack: setup +0.039 ns (func, slow), +1.421 ns (shift, slow);
          hold +0.041 ns (fast)
    PASS  lvs
-   drc: the kit's decks were still running when this record was written
+   PASS  drc      3 of 3 items passed, 7479 s (density not checked; the SRAMs are
+                  black boxes)
+   SIGNOFF PASS dalby_spc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    scan-shift, four-state, simulation-tests, corr-stages, clock-skew, utilization: passed
    corr-rc: FAIL (Metal1 not determined, +-4.1%)
    corr-slack: FAIL (largest difference 1.024 ns, mean 0.524 ns)
@@ -77,7 +79,7 @@ Sign-off
      - passed
    * - kit DRC
      - 64,512 minimum area, 12 Metal2 width and spacing
-     - not finished at this record
+     - 0 errors
    * - layer C against extraction
      - Metal4 -5.1%, Metal1 not determined
      - Metal2 to Metal5 within 4.7%, Metal1 not determined (+-4.1%)
@@ -109,7 +111,9 @@ Layer capacitance is within 5% of the fit on Metal2 to Metal5 (Metal4
 still not determined by this block. Global-route slack is still up to
 1.0 ns off, the estimate pessimistic.
 
-DRC had not finished when this record was written, so route-10 has no
-verdict line here, and ``runs/signoff.csv`` still holds route-9's figures.
-Route-9's twelve Metal2 width and spacing errors are not yet known to be
-gone.
+The kit's DRC decks found no error, so route-9's twelve Metal2 width
+and spacing errors came with its missing patches too. The sign-off run
+took 2 h 5 min, 2 h 0 min of it the longest deck part, and wrote
+``runs/signoff.csv``. Route-10 is not a ``make signoff`` from an empty
+build folder: it took route-9's databases up to placement, and its
+checkout moved from dfe02d7 to ad99422 before the route stage.

@@ -204,6 +204,6 @@ without macros. An empty cell means that the figure was not measured.
      - 0 (sign-off)
      - +0.041 fast (sign-off)
      - 0
-     - DRC not finished at this record
+     - DRC 0 errors
      - 61% utilization routed
      - route-10.rst

@@ -15,23 +15,25 @@ the TopMetal1 supply straps): the four grid-plate macro pairs in the
 corners, the coefficient macro at the north centre, and the logic between
 them.
 
-**Status: not signed off.** The latest run is route-10, a `make signoff`
-of commit ad99422 that took route-9's databases up to placement (same
-RTL, synthesis, floorplan and placement inputs) and rebuilt the rest.
-Every sign-off check that had reported when this page was written
-passes: setup +0.039 ns and hold +0.041 ns at every corner in both modes,
-slew, capacitance, clocks, routing, LVS, IR, equivalence, rtl, the bench,
-coverage, mutants and gate simulation. The kit's DRC decks were still
-running, so route-10 has no verdict yet. The project's own scripts pass
-except two correlation targets (Metal1's capacitance is not determined,
-and global-route slack is up to 1.0 ns pessimistic), which stand in
-`signoff/pending`.
+**Status: sign-off passes; two correlation targets are open.** The
+latest run is route-10, a `make signoff` of commit ad99422 that took
+route-9's databases up to placement (same RTL, synthesis, floorplan and
+placement inputs) and rebuilt the rest. It ends SIGNOFF PASS: setup
++0.039 ns and hold +0.041 ns at every corner in both modes, and slew,
+capacitance, clocks, routing, DRC, LVS, IR, equivalence, rtl, the bench,
+coverage, mutants and gate simulation all pass. `runs/signoff.csv` is
+written by it. Two of the specification's correlation targets, checked by
+the project's own scripts, are not met (Metal1's capacitance is not
+determined by this block's wire, and global-route slack is up to 1.0 ns
+pessimistic), so the block is not signed off as the specification asks,
+and both stand in `signoff/pending`. Route-10 is also not a run from an
+empty build folder.
 
 The complete run before it, route-9 (`make signoff` of commit 4cc6b36
 from an empty build folder), ended SIGNOFF FAIL on routing, drc and
 clocks. Its wires had lost the router's patches in the repair's last
 extraction, and one register clock pin reached 301 ps. Route-10 carries
-the fixes of both. `runs/signoff.csv` holds route-9's figures.
+the fixes of both.
 
 **RTL freeze.** The RTL was frozen at the state of run place-3, with the
 outline for 56% at 1.4:1: a core of 2,187.36 x 1,561.14 um and a die of
@@ -57,7 +59,7 @@ clear one cycle earlier (row 32).
 | global-route overflow | 0 | 0 | route-10 |
 | antennas | 0 | 0 | route-10 |
 | router's rules | clean | clean (route-9: 19,391 markers, the wires without patches) | route-10 |
-| kit DRC | clean | not finished at this page (route-9: 64,512 minimum-area errors, wires without patches) | route-10 |
+| kit DRC | clean | 0 errors (route-9: 64,512 minimum-area errors, wires without patches) | route-10 |
 | LVS | clean | clean | route-10 |
 | static IR drop | 3% per rail | passed | route-10 |
 | layer R and C before routing against extraction | within 5% | C within 4.7% on Metal2 to Metal5, R within 0.3%; Metal1 not determined (+-4.1%) | route-10 |
@@ -67,7 +69,7 @@ clear one cycle earlier (row 32).
 | scan chains | 8 clk_core + 1 clk_host, each shifts | all nine shift | route-10 |
 | four-state after reset | no unknown control output | none unknown | route-10 |
 | bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | all 7 runs pass, 96.6% lines, 94.1% branches, 30 of 30 and 19 of 20 mutants | route-10 |
-| sign-off | SIGNOFF PASS | no verdict yet: DRC running; route-9 SIGNOFF FAIL (routing, drc, clocks) | route-10 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (route-9: SIGNOFF FAIL on routing, drc, clocks) | route-10 |
 
 The run records in `runs/` give the cause and fix behind each figure, and
 `doc/correlation.rst` the correlation measurements.
@@ -111,7 +113,7 @@ The IHP SG13G2 PDK must be installed in `$PDK_ROOT/ihp-sg13g2`.
 `.ci/run` calls `make ci`. Every build goes to `build/`, which you may
 make a link to a scratch folder. In route-9, `make final` took 2 h 25 min
 on 8 threads from an empty build folder, and `signoff run` on the result
-1 h 28 min, most of it the kit's DRC decks. `make ci` took about 20 minutes on a clean clone.
+1 h 28 min (route-10: 2 h 5 min), most of it the kit's DRC decks. `make ci` took about 20 minutes on a clean clone.
 
 Sign-off is the `signoff` command alone. Only SIGNOFF PASS signs the block
 off. The project's own scripts cover what the command does not measure
@@ -123,15 +125,15 @@ them stands in for a sign-off check.
 Open items with their figures stand in `signoff/pending`. The main ones:
 
 - SIGNOFF PASS. Route-9 failed on routing, drc and clocks; the fixes on
-  main passed every check in route-10 that had reported, and its DRC had
-  not finished at this page.
+  main passed every check in route-10 (SIGNOFF PASS). One `make signoff`
+  from an empty build folder of main's head has not run yet.
 - Layer capacitance: Metal1's value is not determined by this block's wire
   (+-4.1% in route-10, on 1.1% of the wire); Metal2 to Metal5 are within
   4.7%. Global-route slack is up to 1.0 ns off the
   extracted slack, the estimate pessimistic on short nets; three attempts
   have not closed it (see `doc/correlation.rst`).
 - No `signoff run --release` has run: it compares figures with the record,
-  so it must follow a recording run, and both take about 1.5 hours.
+  so it must follow a recording run, and each takes about two hours.
 - One mutant survives: the sequencer's `solve_live` held at 1 in
   `ne_issuing`, which shows at no port (see the verification page).
 - Two parts of the interface rules cannot be seen at the ports and are not
