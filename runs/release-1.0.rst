@@ -96,11 +96,25 @@ Targets
 Release check
 -------------
 
-``signoff run --release`` has not run. It compares its figures with the
-record in ``runs/signoff.csv``, so it must follow a recording run of the
-same build, and each takes about two hours on this block. Route-10's
-recording run ended too late in the session to start it. It is the first
-step of the next session, on route-10's build.
+``signoff run signoff/dalby_spc.toml --release -j 4`` ran on route-10's
+build, with the checkout at eb445d2 (route-10's flow, and its figures in
+``runs/signoff.csv``). The GDS and odb had the sha256 sums given above. It
+took 32 minutes and ends like this::
+
+   PASS  drc          3 of 3 items passed, 1595 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   PASS  slack        39 of 39 items passed, 1619 s
+   PASS  mutants      2 of 2 items passed, 1920 s
+           note: survivor 97 (control): rtl/solve_seq.sv:609: u_solve_engine.u_seq.solve_live stuck at 1 in 'solve_live && cycle >= 10'(NE_OPS)', in the logic of u_solve_engine.u_seq.ne_issuing
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS dalby_spc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record check compared every figure with route-10's recording run and
+passed. In a release of this size the command leaves out the kit's extra
+DRC rules and the density check. Route-10's recording run ran the extra
+rules with 0 errors. Density was checked in neither run, and the GDS holds
+no metal fill.
 
 Open
 ----
@@ -110,7 +124,6 @@ Open
 * Global-route slack stays up to 1.0 ns pessimistic against extraction.
 * One mutant survives (``solve_live`` held at 1 in ``ne_issuing``), with no
   proof of equivalence.
-* ``runs/signoff.csv`` holds route-10's figures, written by its recording run.
 * No `make signoff` of main's head has run from an empty build folder.
 
 Closed since route-8
