@@ -132,8 +132,10 @@ Open items with their figures stand in `signoff/pending`. The main ones:
   4.7%. Global-route slack is up to 1.0 ns off the
   extracted slack, the estimate pessimistic on short nets; three attempts
   have not closed it (see `doc/correlation.rst`).
-- No `signoff run --release` has run: it compares figures with the record,
-  so it must follow a recording run, and each takes about two hours.
+- `signoff run --release` on route-10's build ended SIGNOFF PASS in 32
+  minutes, its record matching. At this size it leaves out the kit's extra
+  DRC rules (run in route-10's recording run, 0 errors) and density, which
+  no run has checked (see `runs/release-1.0.rst`).
 - One mutant survives: the sequencer's `solve_live` held at 1 in
   `ne_issuing`, which shows at no port (see the verification page).
 - Two parts of the interface rules cannot be seen at the ports and are not
