@@ -35,10 +35,9 @@ record. Their own scripts, run as part of each ``make signoff``, give:
        0.2%, vias within 0.3%; Metal1 -0.4% with an interval of +-3.1%,
        not determined. Read on a database whose wires had lost their
        router patches (see the route-9 record)
-     - C within 0.8% on Metal2, Metal3 and Metal5, Metal4 -4.7%; R within
-       0.3%, vias within 0.2%; Metal1 +1.4% with an interval of +-4.1%,
-       not determined
-     - FAIL (Metal1 only)
+     - Metal1 C +10.9% against 0.1226 fF/um measured to +-0.8%; C within
+       4.0% on Metal2 to Metal5; R within 2.5%, vias within 0.6%
+     - FAIL (Metal1 C only)
    * - Global-route slack within 0.25 ns, 500 endpoints
      - largest difference 1.011 ns, mean 0.593 ns, mean signed -0.542 ns,
        443 endpoints above 0.25 ns
@@ -57,6 +56,13 @@ record. Their own scripts, run as part of each ``make signoff``, give:
      - 0.372 to 0.419 ns after the tree, 0.282 to 0.475 ns after routing
        (slow corner)
      - PASS
+
+Route-10's layer RC figures are those of the present method, which
+measures each layer on the extracted network, run on route-10's database
+after the run. The fit of the net totals alone, in route-10's own
+``make signoff``, read C within 0.8% on Metal2, Metal3 and Metal5, Metal4
+-4.7%, R within 0.3%, vias within 0.2%, and Metal1 +1.4% with an interval
+of +-4.1%, not determined.
 
 Route-8, the first run with the fit, read Metal2 to Metal5 within 4.4% and
 Metal1 at -2.3% +- 2.8%, and a largest slack difference of 1.097 ns.
@@ -173,7 +179,12 @@ useful settings are:
      - rc_fit, slack_correlation, stage_margin, clock_skew
      - ``6_final.spef``; for slack_correlation ``extract``, which extracts
        the routed database in its own session; for clock_skew none, which
-       means the placement estimate. rc_fit also takes ``extract``.
+       means the placement estimate. rc_fit always extracts for its
+       measurement, fits and checks against this SPEF, and also takes
+       ``extract``.
+   * - ``CORR_RULES``
+     - rc_fit
+     - the platform's ``rcx_patterns.rules``
    * - ``CORR_SPREAD``
      - rc_fit
      - half of ``CORR_LIMIT`` (2.5%), the widest 95% interval of a value
@@ -216,15 +227,57 @@ C are therefore close to a sum over layers of length times a per-layer
 value, where that value is an average over the neighbourhoods that this
 block's routes actually see.
 
-``rc_fit.tcl`` reads the routed database and walks every signal net's
-wires with the wire decoder. It sums the routed length per layer, Metal1 to
-Metal5, and counts the vias per cut layer. From the OpenRCX SPEF it takes
-each net's total capacitance with its ground and coupling parts, and its
-total resistance. The SPEF must state ``PIN_CAP NONE``, so that no pin load
-is inside a total. Coupling counts in full on each of its two nets, because
-the estimator grounds it.
+``rc_fit.tcl`` measures that average for each layer directly on the
+extracted network. It extracts the routed database in its own session with
+the platform's rules, and OpenRCX leaves the network in the database. Each
+net has resistors (``dbRSeg``), nodes (``dbCapNode``) and coupling
+capacitors (``dbCCSeg``). A resistor holds its own ground capacitance and
+the id of the wire shape that it stands for, and each coupling capacitor
+hangs on the target node of one resistor. The extraction runs with series
+merging turned off (``-max_res 0 -no_merge_via_res``), so that every
+resistor is exactly one wire segment or one via. With OpenRCX's defaults a
+resistor runs from one branch point to the next through the vias between,
+and cannot be given to a single layer.
 
-Not every net measures a layer cleanly, so the fit leaves out:
+The script then walks every signal net's wire with the wire decoder. It
+sums the routed length per layer, Metal1 to Metal5, and counts the vias per
+cut layer. Each resistor's R, its ground C and the full coupling C on its
+target node are filed under the layer or cut of its shape. Coupling counts
+in full on each of its two nets, because the estimator grounds it. The wire
+must be read after the extraction, because OpenRCX rewrites each net's wire
+in tree order and drops the router's patches, and the resistors' shape ids
+refer to the rewritten wire.
+
+A layer's measured C (or R) is its extracted C (or R) summed over the nets,
+divided by its routed length summed over the same nets. A cut layer's
+measured R is its extracted R over its via count. This is the average over
+the block's routed nets that the specification names. The 95% interval, 1.96
+standard errors in percent of the value, comes from the scatter of the nets
+about the value (a ratio estimator with its variance clustered by net), so
+it rests on the nets that carry the layer and on nothing else. The script
+also prints the spread of a net's own value about the measured one (the
+length-weighted standard deviation) and the number of nets. Note that a
+coupling capacitor between two nets of the measurement counts on both, and
+the interval treats the two nets as independent.
+
+The network was checked against the SPEF before it was used. On route-10
+the resistors of each net add up to the ``D_NET`` total C of that net
+exactly, on all 73,198 nets. Their R adds up to the SPEF's within 0.001% in
+sum, and 112 nets differ by more than 1% (by up to 15 ohm either way),
+because the flow's merged network and the unmerged one sum a few branches
+differently. Vias carry R only (20 ohm a cut) and no capacitance, and the
+shape of every resistor was found in the wire. The SPEF writer puts half of
+each resistor's ground C on each of its two nodes, and a node at a via joins
+two layers, so the split by layer cannot be read back from the SPEF. The
+script therefore reads the network in the database, and repeats these
+checks on every run. It fails when the resistors miss the SPEF totals by
+more than 0.1% in sum, when more than 1% of the nets miss their own totals
+by more than 1%, or when more than 0.1% of the R or C sits on resistors
+whose shape is not in the wire. The SPEF is ``6_final.spef`` unless
+``CORR_SPEF`` names another, and with ``extract`` the script writes its own.
+It must state ``PIN_CAP NONE``, so that no pin load is inside a total.
+
+Not every net measures a layer cleanly, so the measurement leaves out:
 
 * clock nets, which the clock-tree stage sizes apart from the signal nets,
 * nets on an SRAM pin or a block port, whose pin shapes and off-grid access
@@ -232,41 +285,236 @@ Not every net measures a layer cleanly, so the fit leaves out:
 * nets whose ground and coupling parts miss their SPEF total by more than
   1%.
 
-Capacitance is fitted on the five layer lengths, and resistance on the
-lengths and the four via counts together. Via resistance rises faster than
-line resistance and is a delay term of its own (Interconnect Scaling
-Challenges Explained for Designers, section "How does interconnect scaling
-affect resistance and delay?"), and the estimator gives each via the
-resistance of its ``set_layer_rc -via`` line but no capacitance. The via
-counts therefore enter the R fit as terms of their own, and the C fit has
-no via term, so any capacitance that the extraction places at vias is
-carried by the layer values.
+As a cross-check, R and C are also fitted on the SPEF's net totals, by the
+method of the earlier runs. Capacitance is fitted on the five layer
+lengths, and resistance on the lengths and the four via counts together.
+Via resistance is a delay term of its own (Interconnect Scaling Challenges
+Explained for Designers, section "How does interconnect scaling affect
+resistance and delay?"), and the estimator gives each via the resistance of
+its ``set_layer_rc -via`` line but no capacitance. Both fits are weighted
+least squares in which each net is weighted by one over its routed length,
+so every micrometre of wire counts the same, and the spread of each value
+is the heteroscedasticity-consistent (sandwich) standard error. The fit
+must separate the layers from totals in which they are mixed. A layer with
+a small share of the wire is therefore poorly determined, and capacitance
+that comes with a layer's presence on a net, rather than with its length,
+is loaded onto that layer.
 
-Both fits are weighted least squares in which each net is weighted by one
-over its routed length, so every micrometre of wire counts the same. In an
-unweighted fit of the net totals a net weighs with the square of its
-length, and a few hundred of the longest nets then set every layer. The
-scatter of a net's capacitance grows with its length, so the spread of each
-value is the heteroscedasticity-consistent (sandwich) standard error, and
-the script prints the 95% interval, 1.96 standard errors, in percent of the
-value.
-
-A fitted value counts as determined when its 95% interval is within half
+The measured values are judged, because they are the per-layer averages
+that the target names, and each rests only on its own layer's wire. A
+measured value counts as determined when its 95% interval is within half
 the limit (2.5%, ``CORR_SPREAD``), so that sampling alone cannot move a
-reading by more than half the limit. A determined layer passes when the
-value in use is within 5% of the fitted value, where the deviation is
-(used - fitted) / fitted. A value that is not determined is printed as NOT
-DETERMINED. It is not a pass, and the script fails, because the target
+reading by more than half the limit. A determined value passes when the
+value in use is within 5% of it, where the deviation is
+(used - measured) / measured. A value that is not determined is printed as
+NOT DETERMINED. It is not a pass, and the script fails, because the target
 cannot be shown for that layer.
 
+The fit must also agree with the measured value within 5%. Where the fit
+determines its own value (its interval within 2.5%), a larger difference
+fails the term, because it would point to capacitance filed under the wrong
+layer. Where the fit does not determine its value, a larger difference is
+printed as a WARNING, with the fitted value split by the layer whose
+extracted part it comes from, and the final PASS or FAIL line names the
+term. The parts of the split add up to the fitted value, because the fit
+is linear in the net totals and each total is the sum of its layers'
+parts.
+
 For each layer the script prints the routed length and its share of the
-wire, the nets that carry the layer and the nets that it dominates (half
-their length or more), the fitted values with their intervals, the values
-in use and the verdict. It then prints extracted over fitted C by net
-length, the totals, and the fitted values in ``set_layer_rc`` form
-(kOhm/um and pF/um, the units of the kit's Liberty), with an undetermined
-value as a comment. The per-net table goes to
-``build/corr/rc_fit_nets.csv``.
+wire, the nets behind the value, the measured value with its interval and
+spread, the fitted value with its difference and interval, the value in use
+with its deviation, and the verdict. It then prints extracted C over the
+modelled C by net length for the measured, fitted and in-use values, the
+totals, and the measured values in ``set_layer_rc`` form (kOhm/um and pF/um,
+the units of the kit's Liberty), with an undetermined value as a comment.
+The per-net table, with each net's R and C per layer, goes to
+``build/corr/rc_fit_nets.csv``. On route-10 the script takes under 90 s at
+one thread and 1.9 GB of memory.
+
+Figures of route-10
+~~~~~~~~~~~~~~~~~~~
+
+Run route-10, ``6_final.odb`` with ``6_final.spef``, the layer RC in force
+being route-5's weighted fit. The script of the present method was run on
+route-10's database after the run, at one thread. The measurement and the
+fit hold the same 73,198 signal nets. Left out were 3,348 clock nets, 1,683
+nets on SRAM pins and 514 on block ports, and no net failed the SPEF check.
+C is in fF/um and R in ohm/um. The measured values are given with their 95%
+interval and, in brackets, the spread of a net's own value. The fitted
+values are given with their interval and their difference from the
+measured value.
+
+.. list-table:: Layer R and C of route-10
+   :header-rows: 1
+
+   * - Layer
+     - Routed length (um)
+     - Nets
+     - C measured
+     - C fitted
+     - C in use
+     - C deviation
+     - R measured
+     - R fitted
+     - R in use
+     - R deviation
+     - Result
+   * - Metal1
+     - 51,997 (1.1%)
+     - 6,683
+     - 0.1226 +-0.8% (13%)
+     - 0.1341 +-4.1%, +9.4%
+     - 0.1359
+     - +10.9%
+     - 0.7057 +-0.14% (2%)
+     - 0.6877, -2.6%
+     - 0.6882
+     - -2.5%
+     - FAIL
+   * - Metal2
+     - 1,287,153 (26.1%)
+     - 69,190
+     - 0.1588 +-0.2% (15%)
+     - 0.1558 +-0.5%, -1.9%
+     - 0.1565
+     - -1.5%
+     - 0.4550 +-0.06% (6%)
+     - 0.4442, -2.4%
+     - 0.4436
+     - -2.5%
+     - PASS
+   * - Metal3
+     - 2,006,549 (40.7%)
+     - 49,819
+     - 0.1861 +-0.3% (18%)
+     - 0.1865 +-0.4%, +0.2%
+     - 0.1880
+     - +1.0%
+     - 0.4472 +-0.02% (2%)
+     - 0.4423, -1.1%
+     - 0.4427
+     - -1.0%
+     - PASS
+   * - Metal4
+     - 741,577 (15.1%)
+     - 6,320
+     - 0.1646 +-0.9% (22%)
+     - 0.1658 +-1.5%, +0.7%
+     - 0.1580
+     - -4.0%
+     - 0.4380 +-0.16% (4%)
+     - 0.4351, -0.6%
+     - 0.4336
+     - -1.0%
+     - PASS
+   * - Metal5
+     - 839,762 (17.0%)
+     - 2,513
+     - 0.1733 +-1.3% (25%)
+     - 0.1753 +-1.6%, +1.2%
+     - 0.1764
+     - +1.8%
+     - 0.4408 +-0.01% (0.3%)
+     - 0.4392, -0.4%
+     - 0.4399
+     - -0.2%
+     - PASS
+
+Every via of Via1 to Via4 (252,562, 216,337, 21,505 and 9,861 vias on
+73,198, 50,039, 6,434 and 2,513 nets) measures 20.000 ohm, the cut
+resistance of the technology LEF, with no spread. The fit gives 20.07,
+20.03, 20.10 and 20.15 ohm, and the values in use are 0.4%, 0.1%, 0.5% and
+0.6% above the measurement, so the vias pass. Measured wire R lies 0.4% to
+2.6% above the fit. The resistor of a wire segment covers its drawn shape,
+which reaches half a wire width past each end of its centreline, so the
+measurement puts that end resistance into the layer, while the fit gives
+most of it to the via terms. Both sets give back the extracted R of the
+nets within 0.01%.
+
+Metal1 is now determined, to +-0.8% on its 6,683 nets, and the value in use
+is 10.9% above it, so the script fails on Metal1. The fit reads Metal1 9.4%
+above the measurement, with an interval of 4.1%. Split by the layer whose
+extracted C it comes from, the fitted 0.1341 fF/um is 0.1209 from Metal1's
+own wire and 0.0131 from the other layers of the same nets (Metal2 0.0077,
+Metal3 0.0029, Metal4 0.0020, Metal5 0.0005). On the nets that carry Metal1,
+the other layers have 3% to 9% more C per micrometre than on the rest of the
+block's nets (Metal2 0.1624 against 0.1576, Metal4 0.1773 against 0.1628
+fF/um). The fit gives that excess to Metal1, because Metal1 length marks
+these nets. The excess is capacitance of the other layers, so it does not
+belong in Metal1's value. The value in use comes from the same kind of fit
+on route-5. The script prints the Metal1 difference as a WARNING, because
+the fit does not determine Metal1. To meet the target, the technology set-up
+needs Metal1's measured capacitance below.
+
+.. list-table:: Extracted C over modelled C by routed net length, route-10
+   :header-rows: 1
+
+   * - Net length (um)
+     - Nets
+     - Over measured values
+     - Over fitted values
+     - Over values in use
+   * - below 20
+     - 43,862
+     - 0.994
+     - 1.002
+     - 0.996
+   * - 20 to 100
+     - 18,605
+     - 0.978
+     - 0.983
+     - 0.977
+   * - 100 to 300
+     - 6,661
+     - 0.981
+     - 0.985
+     - 0.982
+   * - 300 to 1,000
+     - 3,618
+     - 1.036
+     - 1.033
+     - 1.038
+   * - 1,000 and more
+     - 452
+     - 0.960
+     - 0.953
+     - 0.963
+
+Over all nets the measured and the fitted values give back the extracted
+851.9 pF exactly, and the values in use give 0.11% less. Measured values of
+route-10 for the technology set-up (kOhm/um, pF/um)::
+
+   set_layer_rc -layer Metal1 -resistance 7.05724E-04 -capacitance 1.22583E-04
+   set_layer_rc -layer Metal2 -resistance 4.55038E-04 -capacitance 1.58811E-04
+   set_layer_rc -layer Metal3 -resistance 4.47160E-04 -capacitance 1.86120E-04
+   set_layer_rc -layer Metal4 -resistance 4.37960E-04 -capacitance 1.64646E-04
+   set_layer_rc -layer Metal5 -resistance 4.40837E-04 -capacitance 1.73309E-04
+   set_layer_rc -via Via1 -resistance 2.0000E-02
+   set_layer_rc -via Via2 -resistance 2.0000E-02
+   set_layer_rc -via Via3 -resistance 2.0000E-02
+   set_layer_rc -via Via4 -resistance 2.0000E-02
+
+The check was also run on route-10 with copies of the set-up in which only
+the Metal1 capacitance was changed:
+
+.. list-table:: Metal1 C in use and the result, route-10
+   :header-rows: 1
+
+   * - Metal1 C in use (fF/um)
+     - Deviation
+     - Result
+   * - 0.1359 (the set-up of the run)
+     - +10.9%
+     - FAIL
+   * - 0.1348 (measured value plus 10%)
+     - +10.0%
+     - FAIL
+   * - 0.1226 (measured value)
+     - 0.0%
+     - PASS, with the Metal1 warning
+   * - 0.1103 (measured value less 10%)
+     - -10.0%
+     - FAIL
 
 Figures of route-3
 ~~~~~~~~~~~~~~~~~~
