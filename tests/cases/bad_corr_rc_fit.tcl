@@ -1,8 +1,7 @@
 # Layer RC with Metal3 capacitance 20% high
-# The other lines are the values that rc_fit fitted to run route-3's routed
-# block (per-micrometre weighting), so Metal3 must fail and Metal2, Metal4,
-# Metal5 and the vias must pass. Metal1 is not determined by that block's
-# wire.
+# The other lines are the values that the earlier fit gave for run route-3,
+# so Metal3 must fail on any later block. Other layers may fail as well
+# (Metal1 and Metal5 do on route-10), which corr-tests does not read.
 set_layer_rc -layer Metal1 -resistance 6.89617E-04 -capacitance 1.19156E-04
 set_layer_rc -layer Metal2 -resistance 4.45379E-04 -capacitance 1.59772E-04
 set_layer_rc -layer Metal3 -resistance 4.42460E-04 -capacitance 2.27294E-04
