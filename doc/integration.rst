@@ -6,7 +6,7 @@ macros inside, and the SoC carries one instance. It has two clocks, two
 resets, one 1.2 V supply and the test controls for full scan. This page
 gives what you must provide around it and what the hand-off views contain.
 The behaviour at the ports and registers is in the Dalby-SPC interface
-description. Figures come from run route-3 unless a row says otherwise.
+description. Figures come from run route-10 unless a row says otherwise.
 
 Pins
 ----
@@ -153,8 +153,8 @@ and 0.5 ns on clk_host, hold uncertainty 50 ps on both, and cell and net
 delays carry a 5% on-chip variation derate. Hold (minimum delay 0 ns) is
 checked at every port. The two clocks are asynchronous, and the block
 synchronizes every signal between them, so you need no timing between
-them. At sign-off the registers on port paths lay within 0.227 ns of the
-mean arrival.
+them. In route-10 the clk_core registers on port paths lay within 0.248 ns
+of the mean arrival at the slow corner.
 
 Clock latency
 -------------
@@ -162,12 +162,13 @@ Clock latency
 Balance your tree so that the registers on your side of each interface see
 the clock together with the mean register arrival of the block. That
 arrival, measured from the clock pin, is the latency that you must allow
-for at the block's pin. The table gives it from the sign-off timing of run
-route-3 (extracted wires, sign-off's RC scaling per corner, without the
-derate). The SRAM clock pins are left out, because their clock is placed
-0.37 to 0.51 ns ahead of the registers by design.
+for at the block's pin. The table gives it from run route-10 (the routed
+database with sign-off's extracted wires for each corner, which carry its
+RC scaling, timed one corner to a session and without the derate). The
+SRAM clock pins are left out, because their clock is placed 0.26 to 0.45 ns
+ahead of the register mean at the slow corner by design.
 
-.. list-table:: Register clock arrival from the pin, run route-3
+.. list-table:: Register clock arrival from the pin, run route-10
    :header-rows: 1
 
    * - Clock
@@ -178,40 +179,40 @@ derate). The SRAM clock pins are left out, because their clock is placed
      - Latest
    * - clk_core
      - slow, 1.08 V, 125 C
-     - 11,285
-     - 2.785 ns
-     - 2.507 ns
-     - 3.145 ns
+     - 11,427
+     - 2.646 ns
+     - 2.318 ns
+     - 3.363 ns
    * - clk_core
      - typical, 1.20 V, 25 C
-     - 11,285
-     - 1.736 ns
-     - 1.557 ns
-     - 1.982 ns
+     - 11,427
+     - 1.645 ns
+     - 1.445 ns
+     - 2.118 ns
    * - clk_core
      - fast, 1.32 V, -40 C
-     - 11,285
-     - 1.162 ns
-     - 1.039 ns
-     - 1.348 ns
+     - 11,427
+     - 1.096 ns
+     - 0.970 ns
+     - 1.427 ns
    * - clk_host
      - slow
-     - 144
-     - 0.738 ns
-     - 0.716 ns
-     - 0.774 ns
+     - 143
+     - 0.493 ns
+     - 0.482 ns
+     - 0.507 ns
    * - clk_host
      - typical
-     - 144
-     - 0.456 ns
-     - 0.442 ns
-     - 0.477 ns
+     - 143
+     - 0.306 ns
+     - 0.300 ns
+     - 0.316 ns
    * - clk_host
      - fast
-     - 144
-     - 0.302 ns
-     - 0.292 ns
-     - 0.314 ns
+     - 143
+     - 0.202 ns
+     - 0.197 ns
+     - 0.209 ns
 
 The functional SDC view names the register nearest the mean at the slow
 corner as the reference of every port delay. Each Liberty view carries a
@@ -342,11 +343,12 @@ is measured against this model of the SoC feed:
 * The grid above the feed points is ideal.
 
 ``make power-sources`` writes these points from the block's grid into
-``signoff/power_sources.toml``. On route-3's grid (straps of both nets
-every 37.8 um, 290 feed points per rail) and at its sign-off power of
-51.8 mW, the worst drop was 1.15 mV on VDD (0.10%) and 0.90 mV on VSS
-(0.07%). The present grid has not yet been through a routed sign-off run;
-the specification estimates about 2.6 mV for it. If your grid differs, for example with a wider strap pitch, the
+``signoff/power_sources.toml``. On this grid (140 feed points on VDD and
+150 on VSS) and at route-10's sign-off power of 52.5 mW, the worst static
+drop was 5.98 mV on VDD (0.50%) and 3.86 mV on VSS (0.32%). The
+specification estimates about 2.6 mV from the mean current density, and the
+measured drop is higher where the cells draw more than the mean. If your
+grid differs, for example with a wider strap pitch, the
 block's drop must be measured again with your feed points.
 
 Hand-off views
@@ -424,25 +426,11 @@ derate them as one cell in your analysis.
 The SDC files resolve every exception and reference to the routed
 netlist's instance names. They keep the constraints' drivers and loads.
 
-Run route-3's views
-~~~~~~~~~~~~~~~~~~~
+Run route-10's views
+~~~~~~~~~~~~~~~~~~~~
 
-Run route-3 wrote its views with an earlier ``flow/views.tcl``, so they
-differ from the table above in these points:
-
-* Every Liberty file was made with the unscaled SPEF. Against the scaled
-  wires, its clock-to-output delays are 0.024 to 0.169 ns too short at the
-  slow corner and 0.010 to 0.076 ns too long at the fast corner.
-* One SPEF (``dalby_spc.spef``, unscaled) stands for all corners.
-* Only the functional SDC was written, after the timing model had set the
-  input drivers to zero, so it holds both zero drives and the
-  ``sg13g2_buf_4`` drivers. It names a different reference register
-  (``u_solve_engine.u_seq.op_a_word[54]``), picked on the unscaled wires.
-* The netlist holds the 364,863 fill cells of the layout, and there is no
-  netlist with supply pins.
-
-The GDS and the LEF are the same as those that the current script writes.
-The comparison comes from running the current script on route-3's routed
-database. Its netlists then matched sign-off's own export, and the clock
-tree paths of its slow and fast Liberty files matched the latest register
-arrivals in the table above.
+Run route-10 wrote its views with the present ``flow/views.tcl``. The
+maximum clock tree path of each Liberty file equals the latest register
+arrival of the table above (3.363, 2.118 and 1.427 ns for clk_core). The
+minimum is an SRAM clock pin's arrival, since the SRAMs are clocked ahead
+of the registers. No SoC timing has been run with the views.
