@@ -654,6 +654,16 @@ used the RTL from before the change to strobe acceptance, which does not
 touch ``ne_issuing``, ``solve_live`` or the lanes. The simulations were
 repeated on the current RTL.
 
+No stated rule was found that the mutant breaks. The specification's
+"First sample" section lists what a first sample does and that it sends no
+command, and the mutant changes none of those results. The unmutated
+design also uses the lanes in a first sample (it loads weights and dy into
+register-file words 0 to 31), so a rule of no lane operation in a first
+sample would be taken from the RTL and not from a document. A white-box
+check cannot serve either: the sign-off bench must not reach inside the
+design (the design check counts such places), and the mutant runs simulate
+a flat netlist in which ``ne_issuing`` and ``solve_live`` no longer exist.
+
 The mutant therefore stays a survivor. It changes nothing at the ports or in
 the registers, so the specification offers no check that can catch it, and
 its equivalence is not proved.
