@@ -50,6 +50,7 @@ start=$(date +%s.%N)
 if ! verilator --binary --timing -j $threads --build-jobs $threads \
         -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-MULTIDRIVEN \
         --x-initial unique --x-assign unique -DFUNCTIONAL \
+        --output-split 20000 -MAKEFLAGS OPT_FAST=-O1 \
         --top-module dalby_spc_tb --Mdir $build/obj -o bench \
         "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
         $build/sg13g2_slgcp_1.v $rtl tb/dalby_spc_tb.sv > $build/build.log 2>&1; then
