@@ -90,11 +90,15 @@ export SETUP_SLACK_MARGIN = $(GRT_SETUP_MARGIN)
 endif
 
 # Rebuild a stage when one of its own hooks changes
+# The run-time platform's files count too. Its settings reach every stage,
+# its track and layer-capacity scripts the floorplan, and its RC the first
+# stage that estimates wires. flow/platform.tcl rewrites a file only when its
+# text changes.
 RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
-$(RESULTS)/1_1_yosys_canonicalize.rtlil: $(SYNTH_CANONICALIZE_TCL)
-$(RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL)
+$(RESULTS)/1_1_yosys_canonicalize.rtlil: $(SYNTH_CANONICALIZE_TCL) $(PLATFORM_DIR)/config.mk
+$(RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(PLATFORM_DIR)/make_tracks.tcl $(PLATFORM_DIR)/fastroute.tcl
 $(RESULTS)/2_2_floorplan_macro.odb: $(MACRO_PLACEMENT_TCL) $(POST_MACRO_PLACE_TCL)
-$(RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_INPUTS)/flow/scan_stitch.tcl $(FLOW_INPUTS)/flow/clock_root.tcl
+$(RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_INPUTS)/flow/scan_stitch.tcl $(FLOW_INPUTS)/flow/clock_root.tcl $(PLATFORM_DIR)/setRC.tcl
 $(RESULTS)/4_1_cts.odb: $(POST_CTS_TCL) $(FLOW_INPUTS)/flow/clock_root.tcl $(FLOW_INPUTS)/flow/clock_leaves.tcl
 $(RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL)
 $(RESULTS)/5_2_route.odb: $(POST_DETAIL_ROUTE_TCL)

@@ -107,12 +107,13 @@ set dont_use {
 # route-3 to route-5, whose placement was timing-driven, the fitted C moved
 # -2.1% on Metal2, -0.7% on Metal3, -5.4% on Metal4 and -9.3% on Metal5,
 # because coupling follows how densely each layer is used. Metal1 carries
-# about 1% of the wire, in short pin-access pieces, and its value is not
-# determined by the fit (+-3.4%, and 14% apart between route-3 and
-# route-5); route-5's figure stands for it. The plain wire RC that placement
-# uses is the mean of Metal2 and Metal3, where most signal wire runs.
+# about 1% of the wire, in short pin-access pieces, which the fit of net
+# totals cannot separate from the other layers. Its capacitance is the value
+# measured on route-10's extracted network instead (+-0.8%), which the
+# fit had read 10.9% higher. The plain wire RC that placement uses is the
+# mean of Metal2 and Metal3, where most signal wire runs.
 set fitted {
-    Metal1 {6.88194E-04 1.35943E-04}
+    Metal1 {6.88194E-04 1.22583E-04}
     Metal2 {4.43613E-04 1.56472E-04}
     Metal3 {4.42666E-04 1.87965E-04}
     Metal4 {4.33648E-04 1.58015E-04}
