@@ -148,7 +148,7 @@ if {![llength $rc_lines]} {
     puts stderr "platform: no set_layer_rc in [file join $stock setRC.tcl]"
     exit 1
 }
-set rc_description [expr {[dict size $fitted] ? "Metal1 to Metal5, Via1 to Via4 and the plain wire RC fitted to this block's extraction (run route-5); kit values for the top vias" : "kit values for every layer, until this block's first extraction"}]
+set rc_description [expr {[dict size $fitted] ? "Metal1 to Metal5, Via1 to Via4 and the plain wire RC fitted to this block's extraction (run route-5), Metal1 C measured on it (run route-10); kit values for the top vias" : "kit values for every layer, until this block's first extraction"}]
 
 # Setup margin per pre-route stage, in ns
 # Each is the setup slack that repair must leave at that stage so that the
