@@ -442,3 +442,35 @@ sign-off and the records of run route-3.
        net a buffer beside it (eight in route-9's placement).
      - clocks check, route-10
      - passed
+   * - 37
+     - The Metal1 capacitance in the RC set-up came from a fit of net
+       totals that cannot separate Metal1 (1.1% of the wire) from the
+       other layers. It was not determined (+-4.1% on route-10), and
+       measured on the extracted network it is 10.9% below the value in
+       use, because the fit loads the other layers' denser coupling on nets
+       with Metal1 pins onto Metal1.
+     - low
+     - rc_fit measures each layer on the extracted network and keeps the
+       fit as a cross-check. The set-up takes Metal1's measured value.
+     - rc_fit, route-12
+     - passed: Metal1 C +0.2% against 0.1223 fF/um +-0.8%, every layer
+       and via within 5% (Metal4 C -4.6%)
+   * - 38
+     - No stage depended on the run-time platform's files, so in a kept
+       build folder a changed RC set-up, track or layer-capacity script
+       rebuilt nothing.
+     - medium
+     - Synthesis depends on the platform's settings, the floorplan on its
+       track and capacity scripts, and global placement on its RC
+       set-up. The platform script rewrites a file only when its text
+       changes.
+     - route-12
+     - global placement and every later stage were redone after the RC
+       change, the stages before it were not
+   * - 39
+     - The testbench runner's Verilator build did not finish in 30 minutes
+       on two busy cores. It compiled one 30 MB file at -Os.
+     - low
+     - The runner splits Verilator's output and compiles at -O1.
+     - ``tb/run_bench.sh registers``
+     - built in 633 s on two busy cores, run passed

@@ -207,3 +207,14 @@ without macros. An empty cell means that the figure was not measured.
      - DRC 0 errors
      - 61% utilization routed
      - route-10.rst
+   * - route-11
+     - as route-10; ``make signoff`` of eb445d2 from an empty build folder
+     - GDS and sign-off
+     - 
+     - +0.039 (sign-off, extracted)
+     - 0 (sign-off)
+     - +0.041 fast (sign-off)
+     - 0
+     - DRC 0 errors
+     - 61% utilization routed; layout identical to route-10
+     - route-11.rst
