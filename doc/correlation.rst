@@ -64,6 +64,42 @@ after the run. The fit of the net totals alone, in route-10's own
 -4.7%, R within 0.3%, vias within 0.2%, and Metal1 +1.4% with an interval
 of +-4.1%, not determined.
 
+Route-11 is a ``make signoff`` of route-10's commit from an empty build
+folder, and its layout is route-10's bit for bit, so its figures are
+route-10's. Route-12 takes Metal1's measured capacitance into the set-up
+(0.1226 fF/um in place of 0.1359) and was placed and routed anew. Its own
+scripts give:
+
+.. list-table:: Route-12
+   :header-rows: 1
+
+   * - Target
+     - Measured in route-12
+     - Result
+   * - Layer R and C within 5%
+     - Metal1 C +0.2% against 0.1223 fF/um measured to +-0.8%; C within
+       4.6% on Metal2 to Metal5 (Metal4 -4.6%); R within 2.5%, vias within
+       0.6%. The fit of the net totals still reads Metal1 10.2% above the
+       measurement, undetermined (+-3.8%), which the script prints as a
+       warning
+     - PASS
+   * - Global-route slack within 0.25 ns, 500 endpoints
+     - largest difference 1.085 ns, mean 0.514 ns, mean signed -0.481 ns,
+       379 endpoints above 0.25 ns
+     - FAIL
+   * - Post-route WNS against post-CTS WNS less 0.6 ns
+     - +0.362 ns (placement 0.729, tree 0.711, global route 0.075, routed
+       0.473 ns)
+     - PASS
+   * - SRAM clock lead 0.4 ns within 0.15 ns
+     - 0.372 to 0.419 ns after the tree, 0.286 to 0.471 ns after routing
+       (slow corner)
+     - PASS
+
+The new Metal1 value moves the global-route slack correlation very little.
+Timed on route-10's global-route database with only that value changed,
+the largest difference went from 1.024 to 1.019 ns.
+
 Route-8, the first run with the fit, read Metal2 to Metal5 within 4.4% and
 Metal1 at -2.3% +- 2.8%, and a largest slack difference of 1.097 ns.
 

@@ -4,8 +4,8 @@ Release 1.0
 Release 1.0 of ``dalby_spc`` goes out from run route-10, whose sign-off ends
 SIGNOFF PASS. The block is not signed off as the specification asks: two
 of its correlation targets, checked by the project's own scripts, are
-open, and route-10 took route-9's databases up to placement instead of
-starting from an empty build folder.
+open. Route-10 took route-9's databases up to placement, and route-11, a
+run of the same commit from an empty build folder, gave the same layout.
 
 Source
 ------
@@ -81,8 +81,9 @@ Targets
      - passed
    * - layer R and C against extraction
      - within 5%
-     - Metal2 to Metal5 within 4.7%, R within 0.3%; Metal1 not determined
-       (+-4.1%)
+     - by the present method, run on the database after the run: Metal1 C
+       +10.9% (measured to +-0.8%); Metal2 to Metal5 within 4.0%, R within
+       2.5%, vias within 0.6%
    * - global-route slack against extraction, 500 endpoints
      - within 0.25 ns
      - 1.024 ns at most, mean 0.524 ns
@@ -116,15 +117,28 @@ DRC rules and the density check. Route-10's recording run ran the extra
 rules with 0 errors. Density was checked in neither run, and the GDS holds
 no metal fill.
 
+Reproduction
+------------
+
+Run route-11 is ``make signoff`` of commit eb445d2, whose flow,
+constraints and RTL are ad99422's, from an empty build folder. Its
+``6_final.def`` and ``6_final.v`` have the same sha256 as route-10's, and
+its ``6_final.gds`` differs only in the dates of the library and cell
+headers. Its sign-off ended SIGNOFF PASS (29 passed, DRC 0 errors) and
+wrote ``runs/signoff.csv`` byte for byte as route-10's. The release's
+layout therefore rebuilds from the committed files.
+
+Main has moved on since: it takes Metal1's measured capacitance, and its
+run route-12 is a new layout that is not part of this release.
+
 Open
 ----
 
-* The layer capacitance of Metal1 is not determined by this block's wire,
-  so the 5% target is not shown for it.
+* The layer capacitance of Metal1 in this release's set-up is 10.9% above
+  its value measured on the extracted network.
 * Global-route slack stays up to 1.0 ns pessimistic against extraction.
 * One mutant survives (``solve_live`` held at 1 in ``ne_issuing``), with no
   proof of equivalence.
-* No `make signoff` of main's head has run from an empty build folder.
 
 Closed since route-8
 --------------------
