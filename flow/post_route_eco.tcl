@@ -71,8 +71,11 @@ set block [ord::get_db_block]
 # both halves extracted.
 proc eco_split_nets {block} {
     # OpenSTA lists the violating pins only in its report
+    # The report without -violators adds the worst pin of each check, which
+    # the violator list leaves out when its excess is very small.
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -violators -digits 3
+    report_check_types -max_slew -max_capacitance -digits 3
     set report [sta::redirect_string_end]
     set drivers [dict create]
     foreach line [split $report "\n"] {
@@ -188,6 +191,16 @@ for {set round 1} {$round <= $last_round + 1} {incr round} {
     eco_extract $eco_dir $round
     set slew_count [sta::max_slew_violation_count]
     set cap_count [sta::max_capacitance_violation_count]
+
+    # Count a small excess that the violator count leaves out
+    # In run route-12 the count gave 0 for a pin 0.5 fF over its 300 fF
+    # limit, whose check slack was negative, and sign-off failed it.
+    if {$slew_count == 0 && [sta::max_slew_check_slack] < 0} {
+        set slew_count 1
+    }
+    if {$cap_count == 0 && [sta::max_capacitance_check_slack] < 0} {
+        set cap_count 1
+    }
     set setup_slack [sta::worst_slack_cmd max]
     # OpenSTA gives these slacks in seconds
     set hold_slack [sta::worst_slack_cmd min]
