@@ -474,3 +474,14 @@ sign-off and the records of run route-3.
      - The runner splits Verilator's output and compiles at -O1.
      - ``tb/run_bench.sh registers``
      - built in 633 s on two busy cores, run passed
+   * - 40
+     - The repair after routing stopped with one pin 0.5 fF over its 300 fF
+       limit (route-12). Its reading had sign-off's wire capacitance, but
+       OpenSTA's violator count and violator list leave out so small an
+       excess, and sign-off counts it.
+     - medium
+     - A negative worst check slack counts as a violation, and the worst
+       pin of each check joins the nets to split.
+     - session on route-12's routed database with its last reading
+     - counted and split ``_013124_``; nothing counted on route-11's
+       database; no run yet
