@@ -218,3 +218,14 @@ without macros. An empty cell means that the figure was not measured.
      - DRC 0 errors
      - 61% utilization routed; layout identical to route-10
      - route-11.rst
+   * - route-12
+     - as route-11, Metal1 C measured; placed and routed anew
+     - GDS and sign-off
+     - 
+     - +0.156 (sign-off, extracted)
+     - 0 (sign-off)
+     - +0.044 fast (sign-off)
+     - 0
+     - DRC 0 errors
+     - 58.21% of the core placed, fill left out
+     - route-12.rst
