@@ -1373,6 +1373,95 @@ show only the trend. A finer grid lowers the short nets' excess C and
 halves the mean pessimism, but nets under 5 um still read 1.9 times their
 extracted C, 231 of the 500 endpoints stay more than 0.25 ns off, and with
 congestion iterations the finer grids did not converge. The flow keeps the
+
+The pin wires, measured on route-12
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Route-12's global-route database was timed again in sessions of their own,
+after the run, with the estimator's debug output on
+(``set_debug_level EST est_rc 1``). No script of the project repeats this.
+
+* **How the estimate wires a pin.** Each pin gets a wire from its access
+  point to the centre of its global-route cell, on Metal2 for 94% of the
+  257,648 pins. Over all nets the mean of these wires is 3.66 um a pin,
+  which is what a point spread evenly over a 7.2 um cell gives. It does not
+  fall with the net's length.
+* **Nets by routed length.** The estimate's wire (global route plus pin
+  wires) against the routed wire per net:
+
+  .. list-table:: Route-12, signal nets by routed length
+     :header-rows: 1
+
+     * - Routed length
+       - Nets
+       - Routed (um)
+       - Global route (um)
+       - Pin wires (um)
+       - Estimate over routed
+     * - under 5 um
+       - 19,312
+       - 68,819
+       - 76,262
+       - 142,647
+       - 3.18
+     * - 5 to 20 um
+       - 22,306
+       - 217,942
+       - 215,114
+       - 193,308
+       - 1.87
+     * - 20 to 100 um
+       - 11,913
+       - 599,213
+       - 576,806
+       - 182,299
+       - 1.27
+     * - 100 to 300 um
+       - 5,266
+       - 850,428
+       - 820,980
+       - 120,028
+       - 1.11
+     * - 300 um and more
+       - 2,818
+       - 1,909,157
+       - 1,888,171
+       - 57,692
+       - 1.02
+
+* **A pin can be wired to the wrong cell.** On net ``_094322_`` the
+  driver's access point lies in one global-route cell and its pin shape in
+  the next. The estimate routes 7.2 um between the two cells and adds pin
+  wires of 3.98 and 8.49 um, 19.7 um in all, for pins 3.4 um apart. In 0.9%
+  of pins the pin wire is longer than the 7.2 um cell.
+* **What the pin wires cost in slack.** OpenROAD's
+  ``estimate_parasitics -spef_file`` writes the estimate without the half of
+  each pin wire's C that sits on the pin node (``_094322_``: 2.1 fF in the
+  file, 3.1 fF in the session, and the difference is half of the 12.5 um of
+  pin wire). Timed from that file, the same global route reads a largest
+  difference of 0.804 ns, a mean of 0.276 ns and a mean signed difference of
+  -0.216 ns, against 1.085, 0.514 and -0.481 ns. Half of the pin wires'
+  C thus carries 0.27 ns of the mean pessimism. If the effect is linear,
+  the whole of it carries about 0.53 ns, which is all of the mean. This was
+  not timed, since no setting removes the pin wires.
+* **What is left is on long nets.** The rest of the largest differences
+  comes from long nets whose extracted C per um is far from their layer's
+  mean. The 250 um Metal5 net ``_094406_`` on the path to
+  ``u_head_rx.count[599]`` reads 47.9 fF in the estimate and 21.0 fF
+  extracted (0.084 fF/um against 0.176 in the set-up), because it runs with
+  no neighbours. Metal5's per-net C has a spread of 25% (sd) about its mean.
+  That stage alone gives 0.36 ns of the path's 1.06 ns.
+* **The other global router.** ``global_route -use_cugr`` on the same
+  database gave a largest difference of 3.217 ns and a mean of 0.993 ns
+  (estimate optimistic), against 1.089 and 0.512 ns for the flow's router
+  routed again the same way. It is not used.
+
+No command or setting of this OpenROAD version sets the size of the
+global-route cells or the place where a pin wire ends. The pessimism on
+short nets is therefore in the estimator, as this version builds it. The
+layer values cannot take it up without breaking the layer RC target,
+because the same Metal2 value serves the pin wires and 26% of the routed
+wire.
 router's own grid.
 
 Figures of route-1
