@@ -96,6 +96,35 @@ scripts give:
        (slow corner)
      - PASS
 
+Route-13 is a ``make signoff`` of main from an empty build folder. Its
+flow gave route-12's databases up to the repair after routing, where one
+more net was split, so its figures are route-12's except where the table
+says otherwise. It is the final run of this record:
+
+.. list-table:: Route-13
+   :header-rows: 1
+
+   * - Target
+     - Measured in route-13
+     - Result
+   * - Layer R and C within 5%
+     - Metal1 C +0.1% against 0.1224 fF/um measured to +-0.8%, over 6,730
+       nets and 51,711 um; Metal2 -1.5%, Metal3 +0.9%, Metal4 -4.6%,
+       Metal5 +1.5%; R within 2.5%, vias within 0.6%
+     - PASS
+   * - Global-route slack within 0.25 ns, 500 endpoints
+     - largest difference 1.085 ns, mean 0.514 ns, mean signed -0.481 ns,
+       379 endpoints above 0.25 ns (as route-12)
+     - FAIL
+   * - Post-route WNS against post-CTS WNS less 0.6 ns
+     - +0.362 ns (placement +0.094 ns against its 0.35 ns, global route
+       +0.398 ns against 0)
+     - PASS
+   * - SRAM clock lead 0.4 ns within 0.15 ns
+     - 0.372 to 0.419 ns after the tree, 0.286 to 0.472 ns after routing
+       (slow corner)
+     - PASS
+
 The new Metal1 value moves the global-route slack correlation very little.
 Timed on route-10's global-route database with only that value changed,
 the largest difference went from 1.024 to 1.019 ns.

@@ -482,6 +482,8 @@ sign-off and the records of run route-3.
      - medium
      - A negative worst check slack counts as a violation, and the worst
        pin of each check joins the nets to split.
-     - session on route-12's routed database with its last reading
-     - counted and split ``_013124_``; nothing counted on route-11's
-       database; no run yet
+     - session on route-12's routed database with its last reading; run
+       route-13
+     - the session counted and split ``_013124_`` and counted nothing on
+       route-11's database; route-13's third round counted the pin and
+       split the net, and sign-off's electrical check passed

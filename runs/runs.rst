@@ -6,6 +6,14 @@ mode, before timing repair (hold: before hold repair) up to placement, and
 as sign-off extracts it once the block is routed. Area is the cell area
 without macros. An empty cell means that the figure was not measured.
 
+The layout pictures (``route-*.png``) are made from each run's
+``6_final.gds`` by ``flow/layout_picture.py`` in KLayout, with the kit's
+layer colours::
+
+   klayout -b -rd gds=build/flow/results/ihp-sg13g2/dalby_spc/base/6_final.gds \
+       -rd layers=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+       -rd image=runs/route-13.png -rd width=800 -r flow/layout_picture.py
+
 .. list-table::
    :header-rows: 1
 
@@ -229,3 +237,14 @@ without macros. An empty cell means that the figure was not measured.
      - DRC 0 errors
      - 58.21% of the core placed, fill left out
      - route-12.rst
+   * - route-13
+     - as route-12; ``make signoff`` of 93f46cb from an empty build folder
+     - GDS and sign-off
+     - 
+     - +0.156 (sign-off, extracted)
+     - 0 (sign-off)
+     - +0.045 fast (sign-off)
+     - 0
+     - DRC 0 errors
+     - 58.21% of the core placed, fill left out
+     - route-13.rst

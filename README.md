@@ -8,30 +8,25 @@ handover, and runs a 12-state feedback to a six-axis force command. The
 block, `dalby_spc`, is one flat hard block on IHP SG13G2 at 116 MHz with
 nine 512x32 SRAMs, built with OpenROAD-flow-scripts.
 
-![Routed dalby_spc, run route-12](runs/route-12.png)
+![Routed dalby_spc, run route-13](runs/route-13.png)
 
-The picture shows the routed block of run route-12 (Metal1 to Metal5 and
+The picture shows the routed block of run route-13 (Metal1 to Metal5 and
 the TopMetal1 supply straps): the four grid-plate macro pairs in the
 corners, the coefficient macro at the north centre, and the logic between
 them.
 
-**Status: not signed off; one capacitance pin and one correlation target
-are open.** Release 1.0 is run route-10, and route-11, a `make signoff` of
-the same commit from an empty build folder, reproduced its layout bit for
-bit and ended SIGNOFF PASS: setup +0.039 ns and hold +0.041 ns, with
-slew, capacitance, clocks, routing, DRC, LVS, IR, equivalence, rtl, the
-bench, coverage, mutants and gate simulation all passing. Its layer RC
-check failed, because Metal1's capacitance in the set-up is 10.9% above
-its value measured on the extracted network.
-
-Main takes the measured Metal1 value. Its run route-12 meets every
-layer RC target and has setup +0.156 ns and hold +0.044 ns, but one
-inverter output is 0.5 fF over its 300 fF limit, an excess that the
-repair's violator count leaves out, so route-12 ends SIGNOFF FAIL on
-electrical alone (28 passed, DRC 0 errors). The repair on main now
-counts such an excess, which no run has used yet. Global-route slack
-stays up to 1.085 ns pessimistic against extraction. Both misses stand in
-`signoff/pending`.
+**Status: not signed off as the specification asks; one correlation
+target is open.** Run route-13, a `make signoff` of commit 93f46cb from an
+empty build folder, ends SIGNOFF PASS (29 passed, DRC 0 errors): setup
++0.156 ns and hold +0.045 ns, with slew, capacitance, clocks, routing,
+DRC, LVS, IR, equivalence, rtl, the bench, coverage, mutants and gate
+simulation all passing. On the same run the project's own scripts meet
+the layer RC target on every layer, the stage margin and the SRAM clock
+lead. The global-route slack correlation target is not met: the estimate
+is up to 1.085 ns pessimistic against extraction, because it wires every
+pin to the centre of its 7.2 um global-route cell, and no setting of the
+flow's OpenROAD changes that. Release 1.1 goes out from route-13
+(`runs/release-1.1.rst`); release 1.0 was route-10.
 
 **RTL freeze.** The RTL was frozen at the state of run place-3, with the
 outline for 56% at 1.4:1: a core of 2,187.36 x 1,561.14 um and a die of
@@ -46,28 +41,28 @@ clear one cycle earlier (row 32).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core setup, slow corner, OCV, 0.26 ns uncertainty | slack >= 0 at 116 MHz (8.620 ns) | +0.156 ns in func, +1.438 ns in shift (route-11: +0.039 ns) | route-12 |
-| hold, slow and fast, 50 ps | slack >= 0 | +0.044 ns at fast (route-11: +0.041 ns) | route-12 |
-| slew and capacitance, slow | within the Liberty limits | one pin 0.5 fF over 300 fF (`_193963_/Y`); route-11: every pin within | route-12 |
-| clock-pin slew | 150 ps at typical | every pin within | route-12 |
-| strobe-to-command latency | 600 cycles at 3 lanes | 464 cycles, worst sample | route-12 bench |
+| clk_core setup, slow corner, OCV, 0.26 ns uncertainty | slack >= 0 at 116 MHz (8.620 ns) | +0.156 ns in func, +1.437 ns in shift | route-13 |
+| hold, slow and fast, 50 ps | slack >= 0 | +0.045 ns at fast | route-13 |
+| slew and capacitance, slow | within the Liberty limits | every pin within (route-12: one pin 0.5 fF over 300 fF) | route-13 |
+| clock-pin slew | 150 ps at typical | every pin within | route-13 |
+| strobe-to-command latency | 600 cycles at 3 lanes | 464 cycles, worst sample | route-13 bench |
 | size | plan 54,900 logic cells (hand-off estimate about 31,000) | 54,643 logic cells after synthesis before the per-macro wrapper registers (148 flip-flops more since) | route-5 |
-| die area | at most 3,490,200 um2 | 2,207.36 x 1,581.14 um = 3,490,145 um2 | route-12 |
-| utilization | 56% at 1.4:1 | netlist 56.15% of the frozen core; 58.21% placed cells and macros, fill left out | route-12 |
-| global-route overflow | 0 | 0 | route-12 |
-| antennas | 0 | 0 | route-12 |
-| router's rules | clean | clean | route-12 |
-| kit DRC | clean | 0 errors | route-12 |
-| LVS | clean | clean | route-12 |
-| static IR drop | 3% per rail | passed | route-12 |
-| layer R and C before routing against extraction | within 5% | every layer within 5%: Metal1 C +0.2% of 0.1223 fF/um (+-0.8%), Metal4 C -4.6%, R within 2.5% (route-11: Metal1 C +10.9%) | route-12 |
-| global-route slack against extracted slack, 500 endpoints | within 0.25 ns | 1.085 ns at most, mean 0.514 ns, estimate pessimistic | route-12 |
-| post-route WNS against post-CTS WNS | no worse than CTS WNS less 0.6 ns | met by 0.362 ns | route-12 |
-| SRAM clock lead | 0.4 ns within 0.15 ns | 0.286 to 0.471 ns after routing, slow corner | route-12 |
-| scan chains | 8 clk_core + 1 clk_host, each shifts | all nine shift | route-12 |
-| four-state after reset | no unknown control output | none unknown | route-12 |
-| bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | all 7 runs pass, 96.6% lines, 94.1% branches, 30 of 30 and 19 of 20 mutants | route-12 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL on electrical, 28 passed (route-11: SIGNOFF PASS, 29 passed) | route-12 |
+| die area | at most 3,490,200 um2 | 2,207.36 x 1,581.14 um = 3,490,145 um2 | route-13 |
+| utilization | 56% at 1.4:1 | netlist 56.15% of the frozen core; 58.21% placed cells and macros, fill left out | route-13 |
+| global-route overflow | 0 | 0 | route-13 |
+| antennas | 0 | 0 | route-13 |
+| router's rules | clean | clean | route-13 |
+| kit DRC | clean | 0 errors | route-13 |
+| LVS | clean | clean | route-13 |
+| static IR drop | 3% per rail | 5.75 mV on VDD (0.48%), 3.86 mV on VSS (0.32%) | route-13 |
+| layer R and C before routing against extraction | within 5% | every layer within 5%: Metal1 C +0.1% of 0.1224 fF/um (+-0.8%), Metal4 C -4.6%, R within 2.5%, vias within 0.6% | route-13 |
+| global-route slack against extracted slack, 500 endpoints | within 0.25 ns | 1.085 ns at most, mean 0.514 ns, estimate pessimistic (not met) | route-13 |
+| post-route WNS against post-CTS WNS | no worse than CTS WNS less 0.6 ns | met by 0.362 ns | route-13 |
+| SRAM clock lead | 0.4 ns within 0.15 ns | 0.286 to 0.472 ns after routing, slow corner | route-13 |
+| scan chains | 8 clk_core + 1 clk_host, each shifts | all nine shift | route-13 |
+| four-state after reset | no unknown control output | none unknown | route-13 |
+| bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | all 7 runs pass, 96.6% lines, 94.1% branches, 30 of 30 and 19 of 20 mutants | route-13 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | route-13 |
 
 The run records in `runs/` give the cause and fix behind each figure, and
 `doc/correlation.rst` the correlation measurements.
@@ -109,7 +104,7 @@ The IHP SG13G2 PDK must be installed in `$PDK_ROOT/ihp-sg13g2`.
 | `make corr-rc`, `corr-slack`, `corr-stages`, `clock-skew`, `utilization` | the measurements of the correlation record |
 
 `.ci/run` calls `make ci`. Every build goes to `build/`, which you may
-make a link to a scratch folder. In route-11, `make final` took 2 h 14 min
+make a link to a scratch folder. In route-11, `make final` took 2 h 14 min (route-13: 2 h 13 min)
 on 8 threads from an empty build folder, and `signoff run` on the result
 1 h 48 min, nearly all of it the kit's DRC decks, with other runs sharing
 the machine. At 8 threads the flow repeats exactly: route-11 gave
@@ -125,22 +120,16 @@ them stands in for a sign-off check.
 
 Open items with their figures stand in `signoff/pending`. The main ones:
 
-- Capacitance after routing: in route-12 one inverter output is 0.5 fF
-  over its 300 fF limit. The repair's last reading had the same wire, but
-  OpenSTA's violator count, which the repair reads, leaves out so small an
-  excess. The repair now also judges its reading by the worst check slack
-  and splits that pin's net, which was tried on route-12's database but
-  not yet in a run.
-- Global-route slack is up to 1.085 ns off the extracted slack (route-12),
-  the estimate pessimistic on short nets; three attempts have not closed
-  it (see `doc/correlation.rst`).
-- No run of main's head has met every target at once: route-11 passed
-  sign-off with Metal1's old capacitance, and route-12 meets the layer RC
-  targets with one capacitance pin over.
-- `signoff run --release` on route-10's build ended SIGNOFF PASS in 32
-  minutes, its record matching. At this size it leaves out the kit's extra
-  DRC rules (run in route-10's recording run, 0 errors) and density, which
-  no run has checked (see `runs/release-1.0.rst`).
+- Global-route slack is up to 1.085 ns off the extracted slack
+  (route-13), the estimate pessimistic on short nets. The estimate wires
+  each pin to the centre of its global-route cell, 3.66 um a pin on
+  average, and reads nets under 5 um at 3.18 times their routed wire. No
+  command or setting of this OpenROAD sets the cell size or the pin wires;
+  a finer grid made by scaling the tracks did not converge (see
+  `doc/correlation.rst`).
+- `signoff run --release` leaves out the kit's extra DRC rules and density
+  at this size. The recording runs ran the extra rules with 0 errors; no
+  run has checked density, and the GDS holds no metal fill.
 - One mutant survives: the sequencer's `solve_live` held at 1 in
   `ne_issuing`, which shows at no port (see the verification page).
 - Two parts of the interface rules cannot be seen at the ports and are not
