@@ -129,7 +129,8 @@ wrote ``runs/signoff.csv`` byte for byte as route-10's. The release's
 layout therefore rebuilds from the committed files.
 
 Main has moved on since: it takes Metal1's measured capacitance, and its
-run route-12 is a new layout that is not part of this release.
+runs route-12 and route-13 are a new layout that is not part of this
+release. Release 1.1 (route-13) replaces this one.
 
 Open
 ----
