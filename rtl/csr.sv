@@ -305,13 +305,15 @@ module csr (
   assign sticky_clear = (local_write && copy_addr[3:0] == 4'h3) ? copy_wdata[3:0] : 4'd0;
   assign sticky_set = {event_fault, event_strobe_busy, event_drop_pivot, event_drop_dy};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The servo enable and the fault bit decide host accesses, so the
+  // synchronous reset clears them: an asynchronous core reset never changes
+  // a decision between clock edges. Their events come from registers that
+  // the asynchronous reset holds idle, so they keep their values until the
+  // synchronous reset acts.
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       cfg_enable <= 1'b0;
       fault <= 1'b0;
-      sticky <= 4'd0;
-      cfg_pivot_min <= 25'h400;
-      cfg_drop_limit <= 4'd4;
     end else begin
       if (local_write && copy_addr[3:0] == 4'h1) begin
         cfg_enable <= copy_wdata[0];
@@ -326,7 +328,15 @@ module csr (
       if (event_fault) begin
         fault <= 1'b1;
       end
+    end
+  end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sticky <= 4'd0;
+      cfg_pivot_min <= 25'h400;
+      cfg_drop_limit <= 4'd4;
+    end else begin
       sticky <= (sticky & ~sticky_clear) | sticky_set;
 
       if (local_write && copy_addr[3:0] == 4'h4) begin

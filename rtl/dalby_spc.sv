@@ -43,6 +43,7 @@ module dalby_spc #(
   logic          map3_srst_n;
   logic          coef_srst_n;
   logic          csr_srst_n;
+  logic          engine_srst_n;
   logic          host_rst_n;
 
   logic          latch_hold;
@@ -127,10 +128,11 @@ module dalby_spc #(
     .q     (core_srst_n)
   );
 
-  // Copy the synchronous reset beside each macro pair, u_coef and u_csr
-  // Every copy loads at the same edge, so all SRAM enables and the csr access
-  // path still clear in one cycle. keep stops synthesis from merging the
-  // copies, which share their input.
+  // Copy the synchronous reset beside each macro pair, u_coef, u_csr and the
+  // engine's SRAM requests
+  // Every copy loads at the same edge, so all SRAM enables, the engine's
+  // SRAM requests and the csr access path still clear in one cycle. keep
+  // stops synthesis from merging the copies, which share their input.
   (* keep *)
   always_ff @(posedge clk_core) begin
     map0_srst_n <= core_srst_n;
@@ -139,6 +141,7 @@ module dalby_spc #(
     map3_srst_n <= core_srst_n;
     coef_srst_n <= core_srst_n;
     csr_srst_n <= core_srst_n;
+    engine_srst_n <= core_srst_n;
   end
 
   reset_sync u_host_reset (
@@ -168,6 +171,7 @@ module dalby_spc #(
   handover_seq u_handover_seq (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .srst_n       (engine_srst_n),
     .start        (handover_start),
     .pose_x       (pose_x),
     .pose_y       (pose_y),
@@ -187,6 +191,7 @@ module dalby_spc #(
   grid_interp u_grid_interp (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
+    .srst_n      (engine_srst_n),
     .start       (interp_start),
     .on_plate    (on_plate),
     .plate       (plate),
@@ -207,6 +212,7 @@ module dalby_spc #(
   ) u_solve_engine (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
+    .srst_n            (engine_srst_n),
     .scan_en           (scan_en),
     .strobe_edge       (strobe_edge),
     .strobe_rise       (strobe_rise),

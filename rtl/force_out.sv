@@ -13,6 +13,7 @@ module force_out (
   input  logic         clear,
   output logic         force_valid,
   output logic [143:0] force_cmd,
+  output logic         held_zero,
   output logic [15:0]  latency_last
 );
 
@@ -20,6 +21,7 @@ module force_out (
   logic [119:0] staged;
   logic         commit;
   logic         send;
+  logic         resend_zero;
   logic [15:0]  elapsed;
 
   // clamp to 24 bits
@@ -52,15 +54,29 @@ module force_out (
     assign staged[24*m +: 24] = axis_word;
   end
 
-  assign commit = result_valid && result_axis == 3'd5;
-  assign send   = commit || resend || send_zero;
+  assign commit      = result_valid && result_axis == 3'd5;
+  assign send        = commit || resend || send_zero;
+  assign resend_zero = resend && held_zero;
 
-  // load or clear the command
+  // The held command is the one that a dropped sample sends again. A first
+  // sample clears it without a send, so held_zero marks it as zero and
+  // force_cmd keeps the last command sent until the next send.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_zero <= 1'b0;
+    end else if (commit) begin
+      held_zero <= 1'b0;
+    end else if (clear) begin
+      held_zero <= 1'b1;
+    end
+  end
+
+  // load the command at each send
   logic command_clk;
 
   clock_gate u_command_gate (
     .clk         (clk),
-    .enable      (commit || send_zero || clear),
+    .enable      (commit || send_zero || resend_zero),
     .test_enable (scan_en),
     .gated_clk   (command_clk)
   );
@@ -68,7 +84,7 @@ module force_out (
   always_ff @(posedge command_clk or negedge rst_n) begin
     if (!rst_n) begin
       force_cmd <= 144'd0;
-    end else if (send_zero || clear) begin
+    end else if (send_zero || resend_zero) begin
       force_cmd <= 144'd0;
     end else begin
       force_cmd <= {limited, staged};

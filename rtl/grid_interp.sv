@@ -3,6 +3,7 @@
 module grid_interp (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          srst_n,
   input  logic          start,
   input  logic [7:0]    on_plate,
   input  logic [15:0]   plate,
@@ -124,8 +125,10 @@ module grid_interp (
   assign even_addr = {head_row[4:1] + {3'd0, head_row[0]}, column};
   assign odd_addr = {head_row[4:1], column};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The read requests reach the map macros' input registers, so the
+  // synchronous reset clears them.
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       map_rd_en <= '0;
     end else begin
       for (int macro = 0; macro < 8; macro++) begin

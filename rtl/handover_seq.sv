@@ -3,6 +3,7 @@
 module handover_seq (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          srst_n,
   input  logic          start,
   input  logic [47:0]   pose_x,
   input  logic [47:0]   pose_y,
@@ -107,8 +108,10 @@ module handover_seq (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The read request reaches the coefficient macro's input registers, so
+  // the synchronous reset clears it.
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
       coef_rd_en <= 1'b0;
       coef_rd_addr <= '0;
     end else begin

@@ -3,6 +3,7 @@
 module solve_engine #(parameter int LANES = 4) (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          srst_n,
   input  logic          scan_en,
   input  logic          strobe_edge,
   input  logic          strobe_rise,
@@ -110,6 +111,7 @@ module solve_engine #(parameter int LANES = 4) (
   logic        force_resend;
   logic        force_zero;
   logic        force_block;
+  logic        held_zero;
   logic [31:0] bank_host_data;
 
   // merged lane result, at most one lane carries a target in a cycle
@@ -212,6 +214,7 @@ module solve_engine #(parameter int LANES = 4) (
   ) u_seq (
     .clk               (clk),
     .rst_n             (rst_n),
+    .srst_n            (srst_n),
     .scan_en           (scan_en),
     .strobe_edge       (strobe_edge),
     .strobe_rise       (strobe_rise),
@@ -400,6 +403,7 @@ module solve_engine #(parameter int LANES = 4) (
     .clear        (clear_state),
     .force_valid  (force_valid),
     .force_cmd    (force_cmd),
+    .held_zero    (held_zero),
     .latency_last (latency_last)
   );
 
@@ -415,7 +419,8 @@ module solve_engine #(parameter int LANES = 4) (
     host_force_read <= host_addr[6:4] == 3'd3;
   end
 
-  assign host_force = force_cmd[24*host_axis +: 24];
+  // FORCE_m reads the held command, which is 0 after a first sample.
+  assign host_force = held_zero ? 24'd0 : force_cmd[24*host_axis +: 24];
 
   always_ff @(posedge clk) begin
     if (host_rd) begin

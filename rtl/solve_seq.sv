@@ -7,6 +7,7 @@ module solve_seq #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                srst_n,
   input  logic                scan_en,
   // sample control
   input  logic                strobe_edge,
@@ -359,7 +360,6 @@ module solve_seq #(
       cycle             <= 10'd0;
       first_pending     <= 1'b1;
       first_sample      <= 1'b0;
-      busy              <= 1'b0;
       latch_hold        <= 1'b0;
       seen_last         <= 8'd0;
       dy_failed         <= 1'b0;
@@ -419,8 +419,8 @@ module solve_seq #(
           // Take first_pending at the acceptance, because an enable cleared
           // before the start would set it and make a first sample.
           if (accept) begin
-            busy         <= 1'b1;
-            first_sample <= first_pending;
+            first_sample  <= first_pending;
+            first_pending <= 1'b0;
             pivot_min    <= cfg_pivot_min;
             drop_limit   <= cfg_drop_limit;
           end
@@ -467,9 +467,7 @@ module solve_seq #(
           if (first_sample && cycle == 10'(LOAD_END)) begin
             valid_set     <= 1'b1;
             drop_count    <= 4'd0;
-            first_pending <= cfg_enable ? 1'b0 : 1'b1;
             first_sample  <= 1'b0;
-            busy          <= 1'b0;
             phase         <= IDLE;
           end
           // A saturated solve is found only after the pose has taken x, so the
@@ -526,10 +524,32 @@ module solve_seq #(
         default: begin
           if (interp_done) begin
             phase <= IDLE;
-            busy  <= 1'b0;
           end
         end
       endcase
+    end
+  end
+
+  // Busy
+  // csr decides host accesses from busy, so the synchronous reset clears it:
+  // an asynchronous core reset never changes that decision between clock
+  // edges. The set and clear conditions come from registers that the
+  // asynchronous reset holds idle, so busy keeps its value until the
+  // synchronous reset acts.
+  logic busy_set;
+  logic busy_clear;
+
+  assign busy_set   = phase == IDLE && accept;
+  assign busy_clear = (phase == SOLVE && first_sample && cycle == 10'(LOAD_END))
+                   || (phase == INTERP && interp_done);
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      busy <= 1'b0;
+    end else if (busy_clear) begin
+      busy <= 1'b0;
+    end else if (busy_set) begin
+      busy <= 1'b1;
     end
   end
 
@@ -880,15 +900,23 @@ module solve_seq #(
   logic       delayed_we    [4];
   logic [3:0] delayed_word  [4];
 
+  // The read request reaches the coefficient macro's input registers, so
+  // the synchronous reset clears it.
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      coef_rd_en <= 1'b0;
+    end else begin
+      coef_rd_en <= read_en;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      coef_rd_en <= 1'b0;
       for (int k = 0; k < 4; k++) begin
         delayed_valid[k] <= 1'b0;
         delayed_we[k]    <= 1'b0;
       end
     end else begin
-      coef_rd_en       <= read_en;
       delayed_valid[0] <= read_op.valid;
       delayed_we[0]    <= buffer_we;
       for (int k = 1; k < 4; k++) begin
