@@ -216,12 +216,13 @@ sign-off and the records of run route-3.
        centre. In route-3 setup fails at the slow corner by 0.99 ns, worst
        on the path to u_coef.read_enable (33 endpoints, TNS -5.8 ns).
      - high
-     - Six registers in the top (map0_srst_n to map3_srst_n, coef_srst_n
-       and csr_srst_n) copy the synchronized reset at the same edge, one for
-       each plate pair, one for u_coef and one for u_csr, so that each can
-       be placed beside its users. The enables and the csr access path still
-       clear in the same cycle. The synchronous reset acts one clk_core
-       cycle later, well inside the minimum reset of 25 clk_core cycles.
+     - Seven registers in the top (map0_srst_n to map3_srst_n,
+       coef_srst_n, csr_srst_n and engine_srst_n) copy the synchronized
+       reset at the same edge, one for each plate pair, one for u_coef, one
+       for u_csr and one for the engine's SRAM requests, so that each can be
+       placed beside its users. Everything that the synchronous reset clears
+       (Resets in the specification) still clears in the same cycle. The synchronous reset acts one clk_core
+       cycle later, well inside the minimum reset of 24.2 clk_core cycles.
      - ``reset_core``, ``reset_host``, ``reset_both``; four-state
        simulation of the synthesized netlist; setup at the slow corner of
        the next routed run

@@ -224,11 +224,11 @@ Resets
 
 Both resets are active low and asynchronous in assertion, and you may
 assert either at any time, alone or together and in any order. Hold each
-for at least 10 clk_host cycles (208 ns, 25 clk_core cycles) with both
-clocks running. That length clears both synchronizers of each domain, the
-synchronous reset of the SRAM enables and the return of the register-port
-handshake to idle. Release is synchronized inside the block, so the two
-releases need no order. The SRAM contents survive either reset.
+for at least 10 clk_host cycles (208.33 ns, 24.2 clk_core cycles) with
+both clocks running. That length clears both synchronizers of each domain,
+the synchronous reset (three clk_core cycles) and the return of the
+register-port handshake to idle. Release is synchronized inside the block,
+so the two releases need no order. The SRAM contents survive either reset.
 
 .. list-table::
    :header-rows: 1

@@ -152,12 +152,13 @@ Force command
 -------------
 
 ``force_valid`` is 1 for one cycle per command and ``force_cmd`` is valid in
-that cycle. ``force_cmd`` holds its value until the next command. The
-latency from a strobe rise (the edge at which ``servo_strobe`` is first
-sampled 1) to the edge at which ``force_valid`` is first 1 is at most 480
-cycles with four MAC lanes. The first sample after reset or enable sends no
-command. A dropped sample sends the previous command again, or zero when it
-reaches the drop limit.
+that cycle. ``force_cmd`` changes only with ``force_valid`` and keeps the
+last command sent until the next one. The latency from a strobe rise (the
+edge at which ``servo_strobe`` is first sampled 1) to the edge at which
+``force_valid`` is first 1 is at most 600 cycles with three MAC lanes and
+480 with four or five. The first sample after reset or enable sends no
+command. A dropped sample sends the held command (``FORCE``) again, or zero
+when it reaches the drop limit.
 
 Register port
 -------------
@@ -288,7 +289,8 @@ Registers
      - FORCE_m
      - RO
      - 0
-     - last force command, sign-extended
+     - held force command, the one that a dropped sample sends again,
+       sign-extended. It reads 0 after reset and after a first sample.
    * - 0x0040 + j
      - STATE_j
      - RO
@@ -297,6 +299,11 @@ Registers
 
 A write to a read-only register ends with reg_err. RW1C bits clear where a 1
 is written. Writes to reserved bits are ignored and reserved bits read 0.
+
+The engine updates ``SAMPLES``, ``DROPS``, ``LATENCY``, ``HEADS``,
+``STICKY`` and ``STATUS.FAULT`` for a sample before ``STATUS.BUSY`` falls,
+and ``IGNORED`` and ``STICKY.STROBE_BUSY`` within 16 cycles of an ignored
+rise. The exact cycle is free.
 
 Where requests meet
 -------------------
@@ -485,8 +492,11 @@ Dalby-SPC verification), or says that no run checks it.
      - reset_host, reset_both (the reset at every clk_core cycle of a map
        write and of a map read)
    * - Access presented at the release of ``rst_host_n``
-     - ``reg_ack`` is 1 at the fourth rising clk_host edge after the release
-       at the earliest, and the access completes with its own data.
+     - An access presented before clk_host logic leaves reset (the second
+       rising clk_host edge after ``rst_host_n`` rises) counts as presented
+       at that edge. ``reg_ack`` is 1 at the fourth rising clk_host edge
+       after the release at the earliest. Unless a core-reset rule above
+       applies, the access completes with its own data.
      - reset_host, reset_both (edge count, in every run with a host reset);
        reset_host (data)
    * - Core reset during a sample
@@ -515,12 +525,3 @@ them:
 * The cycle of a ``STICKY`` event itself. The check takes the set of
   ``STICKY.DROP_LIMIT`` to be in the cycle in which the drop limit sets
   ``STATUS.FAULT``, which the ``CTRL`` writes locate.
-
-A read of ``STATE`` presented while a first sample runs must return 0,
-because the first sample clears x. The check failed on the RTL before the
-fix of the clear: a read of ``STATE_10`` presented 9 cycles after the rise
-returned 0x00A11966, the x_10 of the sample before. The engine lowered busy
-and raised the clear of x, C x and the held command at one edge, so the
-clear acted one edge later, when the waiting read had already taken its
-word. The clear is now raised one cycle earlier and acts at the edge at
-which busy falls.

@@ -302,26 +302,16 @@ Known weaknesses
 * The right-hand side b has the LSB and width of dy but is about N_kk times
   larger, so it saturates at a step of 2^20 / N_kk counts in one sample
   (about 210,000 counts with the test geometry, where N_xx = 5.0). The
-  sample is then accepted with a wrong d_pose and no status bit. A step of
-  215,000 counts in x gives 208,921. A 1 m/s stage with a 2 nm count moves
-  12,500 counts a sample.
-* A pivot failure does not clear by itself: the weights come from the held
-  pose, and a silent head is reloaded only at an accepted sample. Only
-  DROP_LIMIT ends it, and with DROP_LIMIT = 0 the last command repeats until
-  the host clears ENABLE. ``review.vec`` shows the too-few-heads case ending
-  in FAULT.
+  sample is then dropped with ``STICKY.DY_SAT``. A 1 m/s stage with a 2 nm
+  count moves 12,500 counts a sample.
+* A pivot failure does not clear by itself, because the weights come from
+  the held pose and a silent head is reloaded only at an accepted sample.
+  Only the drop limit ends it. ``review.vec`` shows the too-few-heads case
+  ending in FAULT.
 * A strobe rise that hits the busy engine latches new counts and seen bits
   before the between-sample work loads the references of returning heads.
   The model loads them from the counts of the started sample, and
   ``review.vec`` has a busy strobe in exactly that sample.
-* Where the specification leaves a point open, the model takes this reading:
-  the reference advance is not saturated, the error is formed from the exact
-  difference before sat25, a pivot at or below 0 always drops the sample,
-  the first sample counts in neither SAMPLES nor DROPS, a busy strobe counts
-  in IGNORED whatever ENABLE is, the consecutive-drop count saturates at 15
-  and is compared with >=, and a write to any POSE register clears FAULT.
-  After a re-enable, a drop in the second sample sends the last command of
-  the previous enable period, as the specification states.
 * ``tracking.vec`` needs about 666,000 cycles, more than the 150,000 that a
   run of the full design should take, because 200 samples at 2,900 cycles
   cannot be shorter. The other three files stay below 150,000 cycles at 40

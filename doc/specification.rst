@@ -21,8 +21,8 @@ The engine forms one measurement per head axis from the latched count, the
 grid-plate correction of that head and the axis reference. It solves the
 weighted least-squares problem for the pose increment, accumulates the pose,
 and runs the 12-state feedback. The force command leaves on ``force_valid``
-and ``force_cmd`` at most 480 cycles after the strobe with four MAC lanes
-(600 with three).
+and ``force_cmd`` at most 600 cycles after the strobe with three MAC lanes
+and 480 with four or five.
 
 Between samples the engine updates the controller state, moves the axis
 references, and prepares the weights and corrections of the next sample from
@@ -70,14 +70,24 @@ Each domain has an active-low reset. Clocks run during reset.
 * ``rst_core_n`` is asserted asynchronously and released through a two-flop
   reset synchronizer in clk_core. A second two-flop synchronizer takes both
   edges of ``rst_core_n`` into clk_core, and one register for each map
-  plate, one for the coefficient macro and one for ``csr`` copy its output
-  at the next edge. These copies are the synchronous reset. At the same edge
-  they clear the SRAM enables and every clk_core register whose value
-  reaches an SRAM input register (the host access path in ``csr``), so that
-  a reset can never change an SRAM input in the middle of a clock edge. The
-  copies follow ``rst_core_n`` at the third clk_core edge after it changes,
-  so the synchronous reset releases one clk_core cycle after the rest of
-  clk_core.
+  plate, one for the coefficient macro, one for ``csr`` and one for the
+  engine's SRAM requests copy its output at the next edge. These copies are
+  the synchronous reset. At the same edge they clear:
+
+  * the SRAM enables
+  * the engine's SRAM read requests (the interpolator's map reads, the
+    coefficient reads of the solve sequencer and the handover sequencer,
+    and the handover sequencer's read address)
+  * the host access path in ``csr`` (its state and acknowledge)
+  * ``CTRL.ENABLE``, ``STATUS.FAULT`` and ``STATUS.BUSY``, from which
+    ``csr`` decides a host access
+
+  An asynchronous core reset therefore changes neither an SRAM input nor the
+  decision and grant of ``csr`` between clock edges, and a host access that
+  the asynchronous reset catches is judged against the servo enable, fault
+  and busy that held before the reset. The copies follow ``rst_core_n`` at the third
+  clk_core edge after it changes, so the synchronous reset releases one
+  clk_core cycle after the rest of clk_core.
 * ``rst_host_n`` is asserted asynchronously and released through a two-flop
   reset synchronizer in clk_host. It also reaches the clk_core half of the
   register port through its own synchronizer. clk_host logic leaves reset at
@@ -87,11 +97,10 @@ Each domain has an active-low reset. Clocks run during reset.
 * ``test_mode`` bypasses the reset synchronizers, so that the reset pins
   control every flip-flop during scan test.
 
-The minimum assertion of either reset is 10 clk_host cycles (208 ns, which
-is 25 clk_core cycles). That covers both synchronizers of each domain, the
-synchronous reset path (three clk_core cycles, with its copy registers)
-and the return of the register-port handshake to
-idle.
+The minimum assertion of either reset is 10 clk_host cycles (208.33 ns,
+24.2 clk_core cycles). That covers both synchronizers of each domain, the
+synchronous reset path (three clk_core cycles, with its copy registers) and
+the return of the register-port handshake to idle.
 
 .. list-table:: What a reset of one domain does
    :header-rows: 1
@@ -165,8 +174,9 @@ Normal sample
 2. Axis i is active when valid_i is 1 and its weight w_i is not 0. Inactive
    axes take part with weight 0 and dy 0.
 3. dy_i is formed for every active axis. If any active dy saturates, the
-   sample is dropped (``STICKY.DY_SAT``). A saturated solve result drops it
-   too (see Arithmetic).
+   sample is dropped (``STICKY.DY_SAT``). A saturated dy takes precedence
+   over a pivot failure, and only ``STICKY.DY_SAT`` is set. A saturated
+   solve result also drops the sample (see Arithmetic).
 4. The normal equations, the Cholesky factorization and the back
    substitution give d_pose. If any pivot is not above ``PIVOT_MIN``, the
    sample is dropped (``STICKY.PIVOT``).
@@ -185,16 +195,17 @@ sample. A later strobe rise, ignored because the engine is busy, does not
 change them.
 
 A dropped sample holds the pose, the references, their valid bits (apart from
-step 1), the controller state and C x, and sends the previous force command
+step 1), the controller state and C x, and sends the held force command
 again with ``force_valid``. It increments ``DROPS`` and the consecutive-drop
 count.
 
-The consecutive-drop count saturates at 15. When it reaches ``DROP_LIMIT``
-(a value of 0 acts as 1), the force command of that sample is zero, ``CTRL.ENABLE`` is cleared and
-``STATUS.FAULT`` is set. The servo can be enabled again only after the host
-writes the pose, because any accepted write to a ``POSE`` register clears
-``STATUS.FAULT``. A drop does not clear by itself, because the weights and the
-valid bits cannot change while the pose is held. Without the limit a pivot
+The consecutive-drop count saturates at 15. When the count after a drop is
+at or above ``DROP_LIMIT`` (a value of 0 acts as 1), the force command of
+that sample is zero, ``CTRL.ENABLE`` is cleared and ``STATUS.FAULT`` is
+set. The servo can be enabled again only after the host writes the pose,
+because any accepted write to a ``POSE`` register clears ``STATUS.FAULT``.
+A drop does not clear by itself, because the weights and the valid bits
+cannot change while the pose is held. Without the limit a pivot
 that fails at a seam would fail at every later sample, and the stage would be
 driven by a constant force.
 
@@ -245,8 +256,8 @@ Weighted normal equations
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 H_ik is the Jacobian (18-bit signed, LSB 2^-16) from the coefficient macro.
-w_i is the weight (17-bit unsigned, LSB 2^-16, 0 to 65536) for active axes
-and 0 otherwise.
+w_i is the weight of its head for active axes and 0 otherwise. The weight
+is bits 16:0 of the ramp word, used as they are (0 to 131,071, LSB 2^-16).
 
 .. list-table::
    :header-rows: 1
@@ -440,9 +451,10 @@ Weight
 
 The distance to the nearest plate edge, seam or outer edge, is
 dist = min(u, 2^27 - 1 - u, v, 2^27 - 1 - v). The ramp index is
-min(floor(dist / 2^16), 63), and w_h is the ramp word at that index
-(bits 16:0). A head off every plate has weight 0. Both axes of a head get
-its weight, before the activity rule of the sample sequence.
+min(floor(dist / 2^16), 63), and w_h is bits 16:0 of the ramp word at that
+index (see Weighted normal equations). A head off every plate has weight 0.
+Both axes of a head get its weight, before the activity rule of the sample
+sequence.
 
 Correction
 ~~~~~~~~~~
@@ -511,7 +523,8 @@ period. A read request presented in cycle t returns its word in cycle t + 3.
      - head offsets, off_x_h at 0x1F0 + 2h, off_y_h at 0x1F1 + 2h
      - 32-bit signed, counts
 
-Bits above a field's width are ignored. Words 0x1E4 to 0x1EF are unused.
+Bits above a field's width are ignored by the engine, and a read returns
+the whole word as written. Words 0x1E4 to 0x1EF are unused.
 
 The engine has priority on every macro. A host access waits for a free
 cycle of its macro, at most one sample.
