@@ -59,7 +59,9 @@ if {$stage ne ""} {
             }
         }
         extracted {
-            set spef [setting CORR_SPEF [file rootname $design].spef]
+            # Read the slow view's parasitics, because sign-off times the
+            # slow corner with 1.12 times the extracted capacitance.
+            set spef [setting CORR_SPEF [setting CORR_VIEWS build/views]/dalby_spc_slow.spef]
             if {![file readable $spef]} {
                 fail "cannot read $spef"
             }
