@@ -22,7 +22,7 @@ CI_TARGETS += ci-function ci-flow ci-early
 .DEFAULT_GOAL := ci-flow
 
 .PHONY: ci ci-function ci-early bench ci-flow platform inputs synth units floorplan place place-global views power-sources \
-	place-report place-units cts route final signoff scan-shift four-state simulation-tests corr-rc corr-slack corr-stages clock-skew utilization corr-tests check-flow check-floorplan check-tests clean-flow
+	place-report place-units cts route final signoff scan-shift four-state simulation-tests corr-rc corr-slack corr-stages clock-skew utilization corr-tests check-flow check-floorplan check-tests reset-paths clean-flow
 
 ci: $(CI_TARGETS)
 
@@ -118,10 +118,22 @@ corr-tests:
 	! $(RUN)"CORR_SETTINGS=tests/cases/bad_util_settings.env CORR_DESIGN=$(RESULTS)/4_cts.odb openroad -exit -no_init -no_splash scripts/utilization.tcl"
 	@echo "corr-tests: every script failed on its bad input"
 
+# Core reset paths into the SRAM input registers and csr's decision
+# The check must also fail on a target that the asynchronous reset reaches.
+RESET_DESIGN ?= $(RESULTS)/6_final.odb
+
+reset-paths:
+	$(RUN)"CORR_DESIGN=$(RESET_DESIGN) openroad -exit -no_init -no_splash -threads 1 scripts/reset_paths.tcl"
+	mkdir -p $(BUILD)/corr
+	! (set -a; . tests/cases/bad_reset_targets.env; set +a; \
+		$(RUN)"CORR_DESIGN=$(RESET_DESIGN) openroad -exit -no_init -no_splash -threads 1 scripts/reset_paths.tcl") > $(BUILD)/corr/bad_reset_paths.log
+	grep -q '^reset_paths: FAIL' $(BUILD)/corr/bad_reset_paths.log
+	@echo "reset-paths: the check failed on its bad input"
+
 # Full sign-off: the block to GDS, the hand-off views, the project's own
 # checks and the sign-off command, which writes runs/signoff.csv. Every check
 # runs, and the target fails if any of them failed.
-OWN_CHECKS := scan-shift four-state simulation-tests corr-rc corr-slack corr-stages clock-skew utilization corr-tests check-tests
+OWN_CHECKS := scan-shift four-state simulation-tests corr-rc corr-slack corr-stages clock-skew utilization corr-tests check-tests reset-paths
 
 # The project's checks run one after another beside the sign-off command.
 signoff: views
@@ -182,7 +194,7 @@ check-tests: platform
 ci-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects
 	start=$$(date +%s); \
-	if $(MAKE) --no-print-directory -k check-flow check-floorplan check-tests; then \
+	if $(MAKE) --no-print-directory -k check-flow check-floorplan check-tests reset-paths RESET_DESIGN=$(RESULTS)/3_3_place_gp.odb; then \
 		echo "ci-flow: passed in $$(( $$(date +%s) - start )) s"; \
 	else \
 		echo "ci-flow: FAILED after $$(( $$(date +%s) - start )) s"; \
