@@ -345,7 +345,8 @@ Dalby-SPC verification), or says that no run checks it.
      - registers, review (with ``CTRL.ENABLE`` at 1, word read back);
        reset_core, reset_host, reset_both (background writes); reset_host
        (with ``CTRL.ENABLE`` at 0 while ``STATUS.BUSY`` reads 1 before and
-       after the write, word read back)
+       after the write, word read back); reset_core (a core reset at every
+       clk_core cycle of the write, word read back)
    * - Pose write while the servo is not off
      - reg_err, and the pose is unchanged.
      - registers (``CTRL.ENABLE`` at 1), review (``CTRL.ENABLE`` cleared
@@ -449,7 +450,7 @@ Dalby-SPC verification), or says that no run checks it.
      - review
    * - ``CTRL.ENABLE`` set to 1 again before the engine is idle
      - The next started sample is a first sample and sends no command.
-     - reset_host
+     - reset_host (during a normal and during a first sample)
 
 .. list-table:: Resets
    :header-rows: 1

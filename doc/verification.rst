@@ -52,7 +52,8 @@ Runs
        strobes, drop limit and fault
    * - reset_core
      - directed
-     - rst_core_n alone, then head words during a core reset
+     - rst_core_n alone, a core reset during a refused coefficient write,
+       then head words during a core reset
    * - reset_host
      - directed
      - rst_host_n alone, then the sample sequence cases
@@ -77,6 +78,8 @@ These checks are active in every run:
 * ``reg_ack`` is exactly one cycle long, never comes without a request, and
   never rises while ``rst_host_n`` is asserted.
 * ``sp_ready`` and ``force_valid`` are 0 while ``rst_core_n`` is asserted.
+* ``force_cmd`` changes only at an edge at which ``force_valid`` is 1, or
+  while ``rst_core_n`` is asserted.
 * ``force_valid``, ``sp_ready``, ``reg_ack`` and ``reg_err`` are never
   unknown after their reset has been released.
 * A map or coefficient access that no core reset meets ends within one
@@ -120,6 +123,17 @@ Each directed run goes through these phases for its reset:
 The reads presented at a release go to the unused coefficient words and the
 head offsets, whose values all differ, so a read that returns another word
 fails.
+
+``reset_core`` also asserts a minimum core reset during a coefficient write
+that the enabled servo refuses. Each of 15 steps first writes a fresh value
+to one of the unused words 0x1E4 to 0x1EF with the servo off. The servo
+traffic then enables the servo and strobes, and up to 300 cycles after the
+rise the inverted value is written to the word. The reset is asserted
+0 to 14 clk_core periods after ``reg_req`` is presented, plus a fraction of a
+period drawn from the seed, so the steps cover every clk_core cycle from the
+request to past its decode. The write must end with ``reg_err``, and the word
+must read its old value after the reset, because the reset may neither let a
+refused write through nor write the word itself.
 
 ``reset_core`` and ``reset_both`` also hold the core domain in reset and
 check that a read and a map write end with ``reg_err`` and that the word is
@@ -208,6 +222,11 @@ command and return the value after the sample's update.
 
    * - Case
      - Expected outcome
+   * - A first sample right after the servo traffic's last command, with
+       ``PIVOT_MIN`` at 1.0 written while it runs, then a sample that drops
+     - ``force_cmd`` keeps the last command through the first sample, every
+       ``FORCE`` register reads 0 after it, and the dropped sample sends a
+       zero command
    * - A busy strobe 100 cycles into a first sample, after heads 0 to 2
        moved and the other heads stayed silent
      - ``HEADS`` keeps the seen and valid bits of the first rise
@@ -237,6 +256,10 @@ command and return the value after the sample's update.
    * - ``CTRL.ENABLE`` cleared and set again while the engine is busy
      - the running sample sends its command, the next started sample is a
        first sample, and ``SAMPLES`` counts only the others
+   * - ``CTRL.ENABLE`` cleared and set again while a first sample runs, with
+       ``STATUS.BUSY`` read as 1 after both writes
+     - the next started sample is a first sample as well, so it sends no
+       command and ``SAMPLES`` does not count it
    * - ``CTRL.ENABLE`` cleared while busy, then a busy strobe and a
        coefficient write, with ``STATUS.BUSY`` read as 1 before and after
        the write
@@ -304,23 +327,10 @@ interpolation rule of the specification. The force command must match one
 of the two results, and the pose, read once the engine is idle, must match
 the same one.
 
-The last case found a design miss. With seed 1 a read of ``STATE_10``
-presented at clk_core edge 205336, 9 cycles after the rise of a first sample,
-returned 0x00A11966, the x_10 of the sample before, where 0 is expected. At
-the edge at which the engine lowered ``busy`` it only raised the clear of x,
-C x and the held command, which acted one edge later, after the waiting read
-had captured its word. A ``FORCE`` read (0x0034) met the same edge and
-returned 0xFFFC1D53, seen with a copy of the testbench whose last case reads
-``FORCE``. The sequencer now raises the clear one cycle earlier, so that it
-acts at the edge at which ``busy`` falls. Nothing writes x, C x or the
-command during a first sample, and ``busy``, the acceptance edge and the
-latency are unchanged. With the fix every run passes for seeds 1 to 3, and
-so does the ``FORCE`` copy. Without it the case fails again with the same
-message.
-
-Each new check was seen to fail once on a bad input, either a copy of the RTL
-with one change or a testbench whose expectation was made wrong. Each row is
-one run with seed 1 (``reset_host`` unless stated):
+Each new check was seen to fail once on a bad input: a copy of the RTL with
+one change, the RTL of an earlier release, or a testbench whose expectation
+was made wrong. Each row is one run with seed 1 (``reset_host`` unless
+stated):
 
 .. list-table::
    :header-rows: 1
@@ -328,6 +338,24 @@ one run with seed 1 (``reset_host`` unless stated):
 
    * - Bad input
      - First failure
+   * - the clear of x, C x and the held command one edge after ``busy``
+       falls (the RTL of release 1.0)
+     - a ``STATE_10`` read presented 9 cycles after the rise of a first
+       sample returns 0x00A11966, the x_10 of the sample before
+   * - ``force_cmd`` cleared with the held command at the end of a first
+       sample (the RTL of release 1.1; ``review`` fails too)
+     - the ``force_cmd`` monitor, 273 cycles after the rise of the case
+       "first sample after a command"
+   * - the end of a first sample drops the request for another first sample
+       (the RTL of release 1.1, with the ``force_cmd`` monitor only
+       reporting)
+     - an unexpected force command 464 cycles after the rise of the sample
+       after the enable was set again in a first sample
+   * - the servo enable, ``busy`` and the engine's SRAM requests cleared by
+       the asynchronous core reset (the RTL of release 1.1, ``reset_core``)
+     - the unused coefficient word reads the refused value after a core
+       reset 45.37 ns after the request (51.14 ns and 47.40 ns with seeds 2
+       and 3)
    * - ``latch_hold`` never set (the mutant of the ``IDLE`` case item)
      - ``HEADS`` after the busy strobe in a first sample reads 0x00003F07
    * - the setpoint sample register loads one or two edges late
@@ -707,3 +735,26 @@ fail while the other eight pass. The four-state self-test never asserts
 The four-state run is idle apart from the one read. It sends no strobe,
 sample or SRAM traffic and does not exercise each reset alone, which the
 testbench's reset runs cover on the RTL.
+
+Reset paths
+-----------
+
+Zero-delay simulation cannot show an asynchronous core reset that changes a
+net between two clock edges. ``make reset-paths`` runs
+``scripts/reset_paths.tcl`` on the routed block in functional mode (CI runs
+it on the placed block). It follows the fan-in of the ``D`` pin of every
+SRAM wrapper's enable, address and write-data register, and of the state,
+acknowledge and error registers of the host access in ``csr``, back to the
+registers where those paths start. It fails if any start register has the
+core reset synchronizer or ``rst_core_n`` in the fan-in of its ``RESET_B``
+pin. The check must also fail with ``tests/cases/bad_reset_targets.env``,
+which adds the register port's read data, whose counters the asynchronous
+reset clears. The sign-off command does not judge reset-domain crossings,
+so this check stands in for it.
+
+The check reads one cycle of logic. The registers that the synchronous
+reset clears (see Resets in the specification) still take their next value
+from logic that the asynchronous reset clears, so a reset close to an edge
+can leave one of them metastable for that cycle. It then has a full cycle
+to settle before an SRAM input register samples it. No check covers that
+settling.

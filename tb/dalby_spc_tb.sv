@@ -769,6 +769,13 @@ module dalby_spc_tb;
 
   // Force monitor
 
+  // Sample sequence case that is running, named in force failures
+  string case_name = "";
+
+  function automatic string case_note();
+    return (case_name != "") ? {" (case ", case_name, ")"} : "";
+  endfunction
+
   typedef struct {
     logic [143:0] value;
     bit either;
@@ -801,7 +808,10 @@ module dalby_spc_tb;
         fail($sformatf("force command %s at edge %0d is %0d cycles after the strobe rise at edge %0d, bound %0d",
                        force_text(force_cmd), edge_number, latency, fresh_strobe_edge, LATENCY_BOUND));
       end
-      if (force_queue.size() == 0) fail($sformatf("unexpected force command %s", force_text(force_cmd)));
+      if (force_queue.size() == 0) begin
+        fail($sformatf("unexpected force command %s at edge %0d, %0d cycles after the strobe rise at edge %0d%s", force_text(force_cmd),
+                       edge_number, edge_number - last_strobe_edge, last_strobe_edge, case_note()));
+      end
       expected = force_queue.pop_front();
       if (force_cmd !== expected.value && !(expected.either && force_cmd === expected.other)) begin
         if (expected.either) begin
@@ -822,6 +832,25 @@ module dalby_spc_tb;
     if (force_queue.size() > 0 && core_cycle + 1 - force_queue[0].strobe_edge > LATENCY_BOUND) begin
       fail($sformatf("no force command %0d cycles after the strobe rise at edge %0d (%s, expected %s)",
                      LATENCY_BOUND, force_queue[0].strobe_edge, force_queue[0].origin, force_text(force_queue[0].value)));
+    end
+  end
+
+  // force_cmd holds its value from one command to the next, so it may change
+  // only with force_valid. A core reset may clear it.
+  logic [143:0] force_held = '0;
+  bit force_held_known = 1'b0;
+
+  always @(negedge clk_core) begin
+    if (!core_armed || rst_core_n !== 1'b1) begin
+      force_held_known = 1'b0;
+    end else begin
+      if (force_held_known && force_valid !== 1'b1 && force_cmd !== force_held) begin
+        fail($sformatf("force_cmd changed from %s to %s without force_valid at edge %0d, %0d cycles after the strobe rise at edge %0d%s",
+                       force_text(force_held), force_text(force_cmd), core_cycle + 1, core_cycle + 1 - last_strobe_edge,
+                       last_strobe_edge, case_note()));
+      end
+      force_held = force_cmd;
+      force_held_known = 1'b1;
     end
   end
 
@@ -870,11 +899,10 @@ module dalby_spc_tb;
     #(nanoseconds);
   endtask
 
-  // Assert the chosen resets at a random point inside the current clk_core
-  // cycle and hold each for host_cycles clk_host periods.
-  task automatic reset_pulse(input bit core, input bit host, input int host_cycles, input real host_skew);
+  // Assert the chosen resets now and hold each for host_cycles clk_host
+  // periods.
+  task automatic reset_hold(input bit core, input bit host, input int host_cycles, input real host_skew);
     real length = host_cycles * HOST_PERIOD;
-    wait_time(0.001 * rand_range(1, int'(core_period * 1000.0) - 1));
     fork
       if (core) begin
         rst_core_n = 1'b0;
@@ -888,6 +916,13 @@ module dalby_spc_tb;
         rst_host_n = 1'b1;
       end
     join
+  endtask
+
+  // Assert the chosen resets at a random point inside the current clk_core
+  // cycle and hold each for host_cycles clk_host periods.
+  task automatic reset_pulse(input bit core, input bit host, input int host_cycles, input real host_skew);
+    wait_time(0.001 * rand_range(1, int'(core_period * 1000.0) - 1));
+    reset_hold(core, host, host_cycles, host_skew);
   endtask
 
   // Directed scenario
@@ -1429,6 +1464,79 @@ module dalby_spc_tb;
     $display("sweep: %0d accesses cut short by the reset, %0d completed", cut_short, completed);
   endtask
 
+  // A coefficient write that the enabled servo refuses, with a minimum core
+  // reset asserted at each clk_core cycle from the request to past its
+  // decode, at one phase within the cycle drawn from the seed. The reset may
+  // neither let the write through nor write the word, so each step writes
+  // a fresh old word with the servo off and reads it back after the reset.
+  localparam int REFUSED_WRITE_STEPS = 15;
+
+  task automatic refused_write_at_core_reset();
+    real phase = 0.001 * rand_range(0, int'(core_period * 1000.0) - 1);
+    $display("phase: core reset at each of %0d clk_core cycles of a refused coefficient write, %0.3f ns into the cycle",
+             REFUSED_WRITE_STEPS, phase);
+    main_write(ADDR_CTRL, 32'h0);
+    wait_quiet();
+    servo_hold = 1'b1;
+    servo_run = 1'b1;
+    for (int step = 0; step < REFUSED_WRITE_STEPS; step++) begin
+      access_t result;
+      bit ok;
+      int word = rand_range(COEF_D + 36, COEF_OFFSET - 1);
+      logic [31:0] old_word = $urandom;
+      logic [31:0] new_word = ~old_word;
+      real delay = step * core_period + phase;
+      int setups = servo_setups;
+      longint enabled;
+      string what = $sformatf("core reset %0.2f ns after a refused write of 0x%08h", delay, new_word);
+
+      // Write the old word with the servo off
+      while (core_in_reset_tail()) @(negedge clk_core);
+      main_write(ADDR_COEF + 16'(word), old_word);
+      coef_image[word] = old_word;
+
+      // Let the servo traffic enable the servo and strobe
+      servo_hold = 1'b0;
+      while (servo_setups == setups) @(negedge clk_core);
+      enabled = core_cycle;
+      while (last_strobe_edge < enabled) @(negedge clk_core);
+      repeat (rand_range(0, 300)) @(negedge clk_core);
+      servo_hold = 1'b1;
+
+      // Present the new word and assert the reset delay ns later
+      main_wants_port = 1'b1;
+      host_acquire(1'b1);
+      @(negedge clk_host);
+      if (!servo_enabled_known) fail($sformatf("%s: the servo is not enabled, the set-up needs it", what));
+      fork
+        host_do(1'b1, ADDR_COEF + 16'(word), new_word, result);
+        begin
+          wait_time(delay);
+          reset_hold(1'b1, 1'b0, RESET_MIN_HOST_CYCLES, 0.0);
+        end
+      join
+      host_release();
+      main_wants_port = 1'b0;
+      if (!result.err || result.rdata !== 32'h0) begin
+        fail($sformatf("%s: the write to 0x%04h ended with reg_err %0d and reg_rdata 0x%08h, expected reg_err and 0",
+                       what, ADDR_COEF + word, result.err, result.rdata));
+      end
+
+      // Read the word back with the servo off after the reset. Let the
+      // release be recorded before the tail is measured from it.
+      @(negedge clk_core);
+      while (core_in_reset_tail()) @(negedge clk_core);
+      main_access(1'b0, ADDR_COEF + 16'(word), 32'h0, what, result, ok);
+      if (!ok) fail($sformatf("%s: read of 0x%04h did not complete", what, ADDR_COEF + word));
+      $display("refused write %0d: 0x%08h to 0x%04h with a core reset %0.2f ns after the request, reg_err, the word reads 0x%08h",
+               step, new_word, ADDR_COEF + word, delay, result.rdata);
+    end
+    servo_run = 1'b0;
+    servo_hold = 1'b0;
+    while (!servo_parked) @(negedge clk_core);
+    repeat (LATENCY_BOUND + 20) @(negedge clk_core);
+  endtask
+
   // First access presented at the release of a minimum reset, swept over the
   // phase of the release against clk_host. After every second core reset the
   // read comes just after the bound instead, and must complete normally.
@@ -1592,7 +1700,8 @@ module dalby_spc_tb;
     DURING_STICKY_WRITE,
     DURING_STATUS_READS,
     DURING_NODE_WRITE,
-    DURING_WAITING_WRITE
+    DURING_WAITING_WRITE,
+    DURING_HELD_FORCE
   } during_t;
 
   typedef enum {
@@ -2092,6 +2201,7 @@ module dalby_spc_tb;
     int address;
     real rise_time;
     string what = $sformatf("case %s", entry.what);
+    case_name = entry.what;
 
     // Before the rise
     pick_targets(entry.move, targets);
@@ -2231,10 +2341,27 @@ module dalby_spc_tb;
       DURING_LIMIT_ONE: model_write(ADDR_DROP_LIMIT, 32'h1);
       DURING_ENABLE_AGAIN, DURING_DISABLE: begin
         model_write(ADDR_CTRL, 32'h0);
-        if (entry.during == DURING_ENABLE_AGAIN) model_write(ADDR_CTRL, 32'h1);
-        else busy_strobe(rise, 60, entry.what);
+        if (entry.during == DURING_ENABLE_AGAIN) begin
+          model_write(ADDR_CTRL, 32'h1);
+          $display("%s: CTRL written 0 and 1 by edge %0d, %0d cycles after the rise", what, core_cycle, core_cycle - rise);
+        end else begin
+          busy_strobe(rise, 60, entry.what);
+        end
         read_register(ADDR_STATUS, what, status);
         if (status !== 32'h2) fail($sformatf("%s: STATUS 0x%08h while the sample runs, the set-up needs 0x2 (busy)", what, status));
+      end
+
+      // The first sample leaves force_cmd at the last command, which the
+      // force_cmd monitor checks, and FORCE reads the held command, now 0.
+      // PIVOT_MIN at 1.0 drops the next sample, which must send that zero.
+      DURING_HELD_FORCE: begin
+        if (force_cmd === '0) fail($sformatf("%s: force_cmd is zero before the first sample, the set-up needs another command", what));
+        model_write(ADDR_PIVOT_MIN, 32'(PIVOT_REJECT));
+        wait_engine_idle(what);
+        $display("%s: force_cmd still %s after the first sample", what, force_text(force_cmd));
+        for (int m = 0; m < 6; m++) begin
+          main_read_expect(ADDR_FORCE + 16'(m), register_model(ADDR_FORCE + m), $sformatf("%s, FORCE_%0d", what, m));
+        end
       end
       DURING_FIRST_BUSY: begin
         for (int i = 0; i < 6; i++) targets[i] = planned[i] + ((i % 2 == 0) ? 32'd300 : -32'd300);
@@ -2486,6 +2613,11 @@ module dalby_spc_tb;
       centre[i] = head_current[i];
     end
 
+    // A first sample right after the servo traffic's commands, which keeps
+    // force_cmd, and a dropped sample after it, which sends zero
+    add_case("first sample after a command", 1, 8'hFF, 0, BEFORE_NOTHING, -1, DURING_HELD_FORCE, READ_NONE);
+    add_case("drop after a first sample", 0, 8'hFF, 300, BEFORE_NOTHING, -1, DURING_NOTHING, READ_FORCE);
+
     // A busy strobe while a first sample sets up its references, and the
     // sample after it, which must take its dy from the first rise's counts
     add_case("busy strobe in a first sample", 1, 8'hFF, 0, BEFORE_RESTORE, -1, DURING_FIRST_BUSY, READ_NONE);
@@ -2521,6 +2653,12 @@ module dalby_spc_tb;
     add_case("first sample after the enable was set again", 0, 8'hFF, 300, BEFORE_NOTHING, -1, DURING_NOTHING, READ_ROTATE);
     cases[cases.size() - 1].first = 1'b1;
     add_case("sample after the enable was set again", 0, 8'hFF, 300, BEFORE_NOTHING, -1, DURING_NOTHING, READ_ROTATE);
+
+    // CTRL.ENABLE cleared and set again while a first sample runs gives
+    // another first sample
+    add_case("enable set again in a first sample", 1, 8'hFF, 0, BEFORE_NOTHING, -1, DURING_ENABLE_AGAIN, READ_NONE);
+    add_case("first sample after the enable was set again in a first sample", 0, 8'hFF, 300, BEFORE_NOTHING, -1, DURING_NOTHING, READ_ROTATE);
+    cases[cases.size() - 1].first = 1'b1;
 
     // CTRL.ENABLE cleared while busy, then a busy strobe and a coefficient
     // write, then a strobe with the servo off, which clears the seen bits
@@ -2617,6 +2755,7 @@ module dalby_spc_tb;
     for (int k = 0; k < 6; k++) pose_image[k] = base_pose[k];
     model_write(ADDR_PIVOT_MIN, 32'h400);
     model_write(ADDR_DROP_LIMIT, 32'h4);
+    case_name = "";
     $display("sequence cases: %0d cases, %0d force commands in the run", cases.size(), force_count);
   endtask
 
@@ -2926,6 +3065,7 @@ module dalby_spc_tb;
         reset_release_access(1'b1, 1'b0, 6);
         access_in_core_reset(1'b0);
         reset_sweep(1'b1, 1'b0);
+        refused_write_at_core_reset();
         check_storage("final read-back");
         traffic_start();
         run_samples(1);
