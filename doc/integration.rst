@@ -309,9 +309,10 @@ the routed netlist, and every chain passed with its length.
      - driven by the pattern
 
 ``test_mode`` bypasses the reset synchronizers, so that the reset pins
-reach every flip-flop directly. The tester must change the reset pins only
-while the scan clocks are stopped, because no synchronizer stands between
-them and the flip-flops then. ``scan_en`` selects the scan input of every
+reach every asynchronous reset directly. The registers that the synchronous
+reset clears still take it from the clocked copies. The tester must change
+the reset pins only while the scan clocks are stopped, because no
+synchronizer stands between them and the flip-flops then. ``scan_en`` selects the scan input of every
 flip-flop and opens every clock gate. Hold both static in functional mode.
 Only the functional and shift modes are timed. Capture with ``test_mode``
 at 1 is not timed as a mode of its own. Its register-to-register paths are

@@ -95,7 +95,9 @@ Each domain has an active-low reset. Clocks run during reset.
   ``reg_req`` is registered before it is decoded, so ``reg_ack`` is 1 at the
   fourth rising clk_host edge after the release at the earliest.
 * ``test_mode`` bypasses the reset synchronizers, so that the reset pins
-  control every flip-flop during scan test.
+  drive the asynchronous reset of every flip-flop during scan test. The
+  registers that the synchronous reset clears still take it from the
+  clocked copies.
 
 The minimum assertion of either reset is 10 clk_host cycles (208.33 ns,
 24.2 clk_core cycles). That covers both synchronizers of each domain, the
