@@ -87,9 +87,12 @@ simulation-tests:
 corr-rc:
 	$(RUN)"openroad -exit -no_init -no_splash -threads 1 scripts/rc_fit.tcl"
 
+# Both modes are measured even when the first fails.
 corr-slack:
-	$(RUN)"CORR_MODE=func tclsh scripts/slack_correlation.tcl"
-	$(RUN)"CORR_MODE=shift tclsh scripts/slack_correlation.tcl"
+	status=0; \
+	$(RUN)"CORR_MODE=func tclsh scripts/slack_correlation.tcl" || status=1; \
+	$(RUN)"CORR_MODE=shift tclsh scripts/slack_correlation.tcl" || status=1; \
+	exit $$status
 
 corr-stages:
 	$(RUN)"tclsh scripts/stage_margin.tcl"
