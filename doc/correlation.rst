@@ -99,7 +99,7 @@ scripts give:
 Route-13 is a ``make signoff`` of main from an empty build folder. Its
 flow gave route-12's databases up to the repair after routing, where one
 more net was split, so its figures are route-12's except where the table
-says otherwise. It is the final run of this record:
+says otherwise:
 
 .. list-table:: Route-13
    :header-rows: 1
@@ -117,11 +117,43 @@ says otherwise. It is the final run of this record:
        379 endpoints above 0.25 ns (as route-12)
      - FAIL
    * - Post-route WNS against post-CTS WNS less 0.6 ns
-     - +0.362 ns (placement +0.094 ns against its 0.35 ns, global route
-       +0.398 ns against 0)
+     - +0.362 ns on the extraction at nominal capacitance (placement
+       +0.094 ns against its 0.35 ns, global route +0.398 ns against 0);
+       +0.045 ns on sign-off's basis (1.12 times the capacitance, sign-off's
+       setup of +0.156 ns)
      - PASS
    * - SRAM clock lead 0.4 ns within 0.15 ns
      - 0.372 to 0.419 ns after the tree, 0.286 to 0.472 ns after routing
+       (slow corner)
+     - PASS
+
+Route-14 is a ``make signoff`` of main from an empty build folder, after
+the RTL changes of design review rows 41 to 43, so it was synthesized,
+placed and routed anew. It is the final run of this record:
+
+.. list-table:: Route-14
+   :header-rows: 1
+
+   * - Target
+     - Measured in route-14
+     - Result
+   * - Layer R and C within 5%
+     - Metal1 C -0.3% against 0.1229 fF/um measured to +-0.7%, over 6,537
+       nets and 46,994 um; Metal2 -1.0%, Metal3 +0.8%, Metal4 -2.2%,
+       Metal5 -0.7%; R within 2.7%, vias within 0.6%
+     - PASS
+   * - Global-route slack within 0.25 ns, 500 endpoints
+     - func: largest difference 1.162 ns, mean 0.500 ns, mean signed
+       -0.495 ns, 469 endpoints above 0.25 ns; shift: 0.588 ns, mean
+       0.415 ns, all 500 above 0.25 ns
+     - FAIL
+   * - Post-route WNS against post-CTS WNS less 0.6 ns
+     - +0.139 ns on sign-off's basis (tree +0.597 ns, routed +0.137 ns at
+       1.12 times the extracted capacitance; placement +0.448 ns against
+       its 0.35 ns, global route +0.125 ns against 0)
+     - PASS
+   * - SRAM clock lead 0.4 ns within 0.15 ns
+     - 0.421 to 0.448 ns after the tree, 0.365 to 0.536 ns after routing
        (slow corner)
      - PASS
 
@@ -1590,7 +1622,9 @@ four sessions side by side, at the slow corner in functional mode:
      - propagated
    * - route
      - ``6_final.odb``
-     - extracted SPEF
+     - the slow view's SPEF (``build/views/dalby_spc_slow.spef``), which is
+       the extraction with 1.12 times its capacitance, as sign-off and the
+       repair after routing read it
      - propagated
 
 It prints the WNS step from each stage to the next and judges the
@@ -1602,6 +1636,40 @@ platform's ``config.mk``, and the stage list is kept in
 
 Figures
 ~~~~~~~
+
+Run route-14 is the first with the route stage on sign-off's basis:
+
+.. list-table:: Run route-14, setup WNS at the slow corner, func mode
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ns)
+     - Step to the next stage (ns)
+   * - place
+     - +0.039
+     - +0.559
+   * - cts
+     - +0.597
+     - -0.585
+   * - grt
+     - +0.012
+     - +0.125
+   * - route (1.12 times the extracted capacitance)
+     - +0.137
+     -
+
+::
+
+   stage_margin: route WNS - (cts WNS - CTS margin 0.600) = +0.139 ns PASS
+   stage_margin: route WNS - (grt WNS - GRT margin 0.000) = +0.125 ns PASS (not a target)
+
+The CTS margin of 0.6 ns now rests on route-14's drop of 0.460 ns from
+the tree to the routed block, both on the slow corner's parasitics as
+sign-off reads them, with 0.140 ns to spare. Route-13's route stage, timed
+on ``6_final.spef`` at nominal capacitance, read +0.473 ns where its
+sign-off read +0.156 ns. On sign-off's basis its drop from the tree was
+0.555 ns, and the target was met by 0.045 ns, not by the 0.362 ns that the
+nominal reading gave.
 
 .. list-table:: Run route-1, setup WNS at the slow corner, func mode
    :header-rows: 1

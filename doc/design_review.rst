@@ -488,3 +488,34 @@ sign-off and the records of run route-3.
      - the session counted and split ``_013124_`` and counted nothing on
        route-11's database; route-13's third round counted the pin and
        split the net, and sign-off's electrical check passed
+   * - 41
+     - ``force_cmd`` was also the held command, so the first sample's clear
+       set it to zero without ``force_valid``.
+     - medium
+     - ``held_zero`` marks the held command as zero, ``force_cmd`` changes
+       only at a send, and ``FORCE`` reads the held command.
+     - the ``force_cmd`` monitor of every run; reset_host, review
+     - fails on the RTL of release 1.1, passes since (seeds 1 to 3)
+   * - 42
+     - ``CTRL.ENABLE`` written 0 and then 1 during a first sample was lost,
+       because the end of that sample cleared ``first_pending``.
+     - medium
+     - ``first_pending`` is cleared at the acceptance, where
+       ``first_sample`` takes it.
+     - reset_host (enable set again in a first sample)
+     - fails on the RTL of release 1.1, passes since (seeds 1 to 3)
+   * - 43
+     - The asynchronous core reset cleared ``CTRL.ENABLE``, ``busy`` and the
+       engine's SRAM requests while ``csr`` and the SRAM wrappers ran on
+       until the synchronous reset, so a coefficient write refused while
+       the servo was on could still be issued, and the requests changed
+       SRAM inputs between clock edges.
+     - high
+     - The synchronous reset clears the servo enable, the fault bit,
+       ``busy`` and the engine's SRAM requests, from a seventh copy
+       (``engine_srst_n``) for the engine.
+     - reset_core (a core reset at every clk_core cycle of a refused
+       write); ``make reset-paths``; run route-14
+     - the write got through on the RTL of release 1.1 and no longer does
+       (seeds 1 to 3); ``make reset-paths`` finds 17 asynchronously reset
+       start registers on that RTL and none on route-14

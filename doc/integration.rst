@@ -6,7 +6,7 @@ macros inside, and the SoC carries one instance. It has two clocks, two
 resets, one 1.2 V supply and the test controls for full scan. This page
 gives what you must provide around it and what the hand-off views contain.
 The behaviour at the ports and registers is in the Dalby-SPC interface
-description. Figures come from run route-13 unless a row says otherwise.
+description. Figures come from run route-14 unless a row says otherwise.
 
 Pins
 ----
@@ -153,8 +153,8 @@ and 0.5 ns on clk_host, hold uncertainty 50 ps on both, and cell and net
 delays carry a 5% on-chip variation derate. Hold (minimum delay 0 ns) is
 checked at every port. The two clocks are asynchronous, and the block
 synchronizes every signal between them, so you need no timing between
-them. In route-13 the clk_core registers on port paths lay within 0.248 ns
-of the mean arrival at the slow corner.
+them. In route-14 the clk_core registers on port paths lay within 0.270 ns
+of the register mean of the table below at the slow corner.
 
 Clock latency
 -------------
@@ -162,13 +162,13 @@ Clock latency
 Balance your tree so that the registers on your side of each interface see
 the clock together with the mean register arrival of the block. That
 arrival, measured from the clock pin, is the latency that you must allow
-for at the block's pin. The table gives it from run route-13 (the routed
+for at the block's pin. The table gives it from run route-14 (the routed
 database with sign-off's extracted wires for each corner, which carry its
 RC scaling, timed one corner to a session and without the derate). The
-SRAM clock pins are left out, because their clock is placed 0.27 to 0.45 ns
+SRAM clock pins are left out, because their clock is placed 0.35 to 0.53 ns
 ahead of the register mean at the slow corner by design.
 
-.. list-table:: Register clock arrival from the pin, run route-13
+.. list-table:: Register clock arrival from the pin, run route-14
    :header-rows: 1
 
    * - Clock
@@ -179,40 +179,40 @@ ahead of the register mean at the slow corner by design.
      - Latest
    * - clk_core
      - slow, 1.08 V, 125 C
-     - 11,427
-     - 2.644 ns
-     - 2.311 ns
-     - 3.350 ns
+     - 11,430
+     - 2.766 ns
+     - 2.502 ns
+     - 3.271 ns
    * - clk_core
      - typical, 1.20 V, 25 C
-     - 11,427
-     - 1.643 ns
-     - 1.440 ns
-     - 2.117 ns
+     - 11,430
+     - 1.717 ns
+     - 1.550 ns
+     - 2.050 ns
    * - clk_core
      - fast, 1.32 V, -40 C
-     - 11,427
-     - 1.096 ns
-     - 0.969 ns
-     - 1.434 ns
+     - 11,430
+     - 1.140 ns
+     - 1.032 ns
+     - 1.377 ns
    * - clk_host
      - slow
      - 143
-     - 0.493 ns
-     - 0.483 ns
-     - 0.506 ns
+     - 0.669 ns
+     - 0.651 ns
+     - 0.699 ns
    * - clk_host
      - typical
      - 143
-     - 0.306 ns
-     - 0.300 ns
-     - 0.315 ns
+     - 0.415 ns
+     - 0.403 ns
+     - 0.434 ns
    * - clk_host
      - fast
      - 143
-     - 0.202 ns
-     - 0.197 ns
-     - 0.209 ns
+     - 0.272 ns
+     - 0.264 ns
+     - 0.285 ns
 
 The functional SDC view names the register nearest the mean at the slow
 corner as the reference of every port delay. Each Liberty view carries a
@@ -345,8 +345,8 @@ is measured against this model of the SoC feed:
 
 ``make power-sources`` writes these points from the block's grid into
 ``signoff/power_sources.toml``. On this grid (140 feed points on VDD and
-150 on VSS) and at route-13's sign-off power of 52.5 mW, the worst static
-drop was 5.75 mV on VDD (0.48%) and 3.86 mV on VSS (0.32%). The
+150 on VSS) and at route-14's sign-off power of 52.3 mW, the worst
+static drop was 7.00 mV on VDD (0.58%) and 4.00 mV on VSS (0.33%). The
 specification estimates about 2.6 mV from the mean current density, and the
 measured drop is higher where the cells draw more than the mean. If your
 grid differs, for example with a wider strap pitch, the
@@ -427,11 +427,11 @@ derate them as one cell in your analysis.
 The SDC files resolve every exception and reference to the routed
 netlist's instance names. They keep the constraints' drivers and loads.
 
-Run route-13's views
+Run route-14's views
 ~~~~~~~~~~~~~~~~~~~~
 
-Run route-13 wrote its views with the present ``flow/views.tcl``. The
+Run route-14 wrote its views with the present ``flow/views.tcl``. The
 maximum clock tree path of each Liberty file equals the latest register
-arrival of the table above (3.350, 2.117 and 1.434 ns for clk_core). The
+arrival of the table above (3.271, 2.050 and 1.377 ns for clk_core). The
 minimum is an SRAM clock pin's arrival, since the SRAMs are clocked ahead
 of the registers. No SoC timing has been run with the views.

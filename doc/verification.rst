@@ -444,10 +444,10 @@ samples, the register run checks the memories at walking-one and
 walking-zero addresses instead of at every word, and the directed reset runs
 read the storage back once, at their end.
 
-In a sign-off bench run of this revision, beside a layout run on the same
-machine, the seven runs took 16.9 s together by Verilator's wall-clock
-figures. ``reset_host`` took 4.2 s of that for its 76 sample sequence cases,
-and the vector run 7.3 s.
+In route-14's sign-off bench run, beside the kit's DRC decks on the same
+machine, the seven runs took 18.1 s together by Verilator's wall-clock
+figures. ``reset_host`` took 3.1 s of that for its 80 sample sequence cases,
+and the vector run 8.7 s.
 
 Vector format
 -------------
@@ -516,11 +516,10 @@ Mutation testing
 ----------------
 
 The sign-off command's mutation check runs in CI. The figures below come
-from a sign-off run with ``--only design,bench,coverage,mutants`` on the RTL
-with the fix of the first-sample clear (see Sample sequence cases). It
-caught all 30 mutants drawn over all modules, with two more replaced as
-proved equivalent, and 19 of 20 in control logic, with one more proved
-equivalent. The bars are 85% and 70%.
+from route-14's sign-off run. It caught all 30 mutants drawn over all
+modules, with two more replaced as proved equivalent, and 19 of 20 in
+control logic, with one more proved equivalent. The bars are 85% and 70%.
+The same run measured 96.7% line and 94.4% branch coverage.
 
 .. list-table::
    :header-rows: 1

@@ -153,16 +153,16 @@ set rc_description [expr {[dict size $fitted] ? "Metal1 to Metal5, Via1 to Via4 
 # Setup margin per pre-route stage, in ns
 # Each is the setup slack that repair must leave at that stage so that the
 # next stage's estimate still closes. Run route-5, with RC fitted to
-# route-2, measured worst slack of +0.217 ns after placement, +0.601 ns
-# after the tree and its repair, -0.009 ns after repair at global route,
-# and +0.134 ns on the extracted routed block before its repair: -0.610 ns
-# from the tree to global route and +0.143 ns from global route to the
-# routed block, so -0.467 ns from the tree to the routed block.
+# route-2, measured worst slack of +0.217 ns after placement, -0.009 ns
+# after repair at global route and +0.134 ns on the extracted routed block
+# before its repair. Run route-14 measured +0.597 ns after the tree and
+# its repair, and +0.137 ns on the routed block with 1.12 times the
+# extracted capacitance, the slow corner as sign-off times it.
 set margins {
     PLACE 0.35 {placement does not repair setup, so this margin binds
         nothing; route-5 read +0.217 ns after timing-driven placement}
-    CTS 0.6 {route-5 lost 0.467 ns from the tree to the extracted routed
-        block; 0.6 covers that with 0.13 ns to spare}
+    CTS 0.6 {route-14 lost 0.460 ns from the tree to the routed block on
+        sign-off's basis; 0.6 covers that with 0.14 ns to spare}
     GRT 0.0 {route-5 gained 0.143 ns from global route to the extracted
         routed block, so the routed block needs no margin from this stage}
 }

@@ -137,3 +137,7 @@ Closed since release 1.0
   OpenSTA's violator count leaves out.
 * The stages depend on the run-time platform's files, so a changed RC
   set-up rebuilds what it affects.
+
+Main has moved on since: its RTL carries three repairs (design review rows
+41 to 43), and run route-14 is a new layout that is not part of this
+release. Release 1.2 (route-14) replaces this one.

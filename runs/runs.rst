@@ -12,7 +12,7 @@ layer colours::
 
    klayout -b -rd gds=build/flow/results/ihp-sg13g2/dalby_spc/base/6_final.gds \
        -rd layers=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
-       -rd image=runs/route-13.png -rd width=800 -r flow/layout_picture.py
+       -rd image=runs/route-14.png -rd width=800 -r flow/layout_picture.py
 
 .. list-table::
    :header-rows: 1
@@ -248,3 +248,15 @@ layer colours::
      - DRC 0 errors
      - 58.21% of the core placed, fill left out
      - route-13.rst
+   * - route-14
+     - three repairs (design review rows 41 to 43); ``make signoff`` of
+       1aff311 from an empty build folder
+     - GDS and sign-off
+     - 54,724
+     - +0.137 (sign-off, extracted)
+     - 0 (sign-off)
+     - +0.037 fast (sign-off)
+     - 0
+     - DRC 0 errors
+     - 58.13% of the core placed, fill left out
+     - route-14.rst
