@@ -22,7 +22,7 @@ CI_TARGETS += ci-function ci-flow ci-early
 .DEFAULT_GOAL := ci-flow
 
 .PHONY: ci ci-function ci-early bench ci-flow platform inputs synth units floorplan place place-global views power-sources \
-	place-report place-units cts route final signoff scan-shift four-state simulation-tests corr-rc corr-slack corr-stages clock-skew utilization corr-tests check-flow check-floorplan check-tests reset-paths clean-flow
+	place-report place-units cts route final signoff scan-shift four-state simulation-tests corr-rc corr-slack corr-stages clock-skew utilization corr-tests check-flow check-floorplan check-tests reset-paths view-drivers latency clean-flow
 
 ci: $(CI_TARGETS)
 
@@ -61,13 +61,28 @@ final: route
 
 # Hand-off views: Liberty and SPEF per corner, LEF, netlists, GDS and SDC per mode
 # Each corner is written in a session of its own, because with several
-# corners loaded the fast view gets the slow corner's delays.
+# corners loaded the fast view gets the slow corner's delays. Each mode's
+# SDC comes from a session of its own too, because the timing model is
+# written from the constraints without their port drivers.
 views: final
 	rm -rf $(BUILD)/views
 	for corner in slow typ fast; do \
-		$(RUN)"VIEW_CORNER=$$corner VIEW_DIR=$(BUILD)/views openroad -exit -no_init -no_splash flow/views.tcl"; \
+		$(RUN)"VIEW_CORNER=$$corner VIEW_DIR=$(BUILD)/views openroad -exit -no_init -no_splash flow/views.tcl" || exit 1; \
 	done
-	$(RUN)"VIEW_CORNER=slow VIEW_MODE=shift VIEW_DIR=$(BUILD)/views openroad -exit -no_init -no_splash flow/views.tcl"
+	for mode in func shift; do \
+		$(RUN)"VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_DIR=$(BUILD)/views openroad -exit -no_init -no_splash flow/views.tcl" || exit 1; \
+	done
+
+# The timing model's constraints keep no port driver, on a given database
+# and on a bad input that sets one past the reader
+VIEW_DESIGN ?= $(RESULTS)/6_final.odb
+
+view-drivers:
+	$(RUN)"CORR_DESIGN=$(VIEW_DESIGN) openroad -exit -no_init -no_splash -threads 1 scripts/view_drivers.tcl"
+	mkdir -p $(BUILD)/corr
+	! $(RUN)"CORR_DESIGN=$(VIEW_DESIGN) VIEW_SDC=tests/cases/bad_view_drivers.sdc openroad -exit -no_init -no_splash -threads 1 scripts/view_drivers.tcl" > $(BUILD)/corr/bad_view_drivers.log 2>&1
+	grep -q 'view_drivers: FAIL' $(BUILD)/corr/bad_view_drivers.log
+	@echo "view-drivers: the check failed on its bad input"
 
 # Scan shift through every chain, and four-state reset, on the routed netlist
 SCAN_CHAINS := $(FLOW_BUILD)/reports/ihp-sg13g2/dalby_spc/base/scan_chains.txt
@@ -105,6 +120,11 @@ clock-skew:
 	$(RUN)"CORR_DESIGN=$(RESULTS)/6_final.odb CORR_SPEF=$(RESULTS)/6_final.spef openroad -exit -no_init -no_splash -threads 1 scripts/clock_skew.tcl" || status=1; \
 	exit $$status
 
+# Clock latency of the routed block from the views' SPEF, one corner to a
+# session, as the integration notes give it and the Liberty views carry it
+latency:
+	$(RUN)"CORR_LATENCY=1 CORR_VIEWS=$(BUILD)/views CORR_DESIGN=$(RESULTS)/6_final.odb openroad -exit -no_init -no_splash -threads 1 scripts/clock_skew.tcl"
+
 # Utilization and outline of the placed block
 utilization:
 	$(RUN)"openroad -exit -no_init -no_splash -threads 1 scripts/utilization.tcl"
@@ -136,7 +156,7 @@ reset-paths:
 # Full sign-off: the block to GDS, the hand-off views, the project's own
 # checks and the sign-off command, which writes runs/signoff.csv. Every check
 # runs, and the target fails if any of them failed.
-OWN_CHECKS := scan-shift four-state simulation-tests corr-rc corr-slack corr-stages clock-skew utilization corr-tests check-tests reset-paths
+OWN_CHECKS := scan-shift four-state simulation-tests corr-rc corr-slack corr-stages clock-skew utilization corr-tests check-tests reset-paths view-drivers
 
 # The project's checks run one after another beside the sign-off command.
 signoff: views
@@ -197,7 +217,7 @@ check-tests: platform
 ci-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects
 	start=$$(date +%s); \
-	if $(MAKE) --no-print-directory -k check-flow check-floorplan check-tests reset-paths RESET_DESIGN=$(RESULTS)/3_3_place_gp.odb; then \
+	if $(MAKE) --no-print-directory -k check-flow check-floorplan check-tests reset-paths view-drivers RESET_DESIGN=$(RESULTS)/3_3_place_gp.odb VIEW_DESIGN=$(RESULTS)/3_3_place_gp.odb; then \
 		echo "ci-flow: passed in $$(( $$(date +%s) - start )) s"; \
 	else \
 		echo "ci-flow: FAILED after $$(( $$(date +%s) - start )) s"; \

@@ -153,7 +153,7 @@ and 0.5 ns on clk_host, hold uncertainty 50 ps on both, and cell and net
 delays carry a 5% on-chip variation derate. Hold (minimum delay 0 ns) is
 checked at every port. The two clocks are asynchronous, and the block
 synchronizes every signal between them, so you need no timing between
-them. In route-14 the clk_core registers on port paths lay within 0.270 ns
+them. In route-14 the clk_core registers on port paths lay within 0.278 ns
 of the register mean of the table below at the slow corner.
 
 Clock latency
@@ -162,11 +162,18 @@ Clock latency
 Balance your tree so that the registers on your side of each interface see
 the clock together with the mean register arrival of the block. That
 arrival, measured from the clock pin, is the latency that you must allow
-for at the block's pin. The table gives it from run route-14 (the routed
-database with sign-off's extracted wires for each corner, which carry its
-RC scaling, timed one corner to a session and without the derate). The
-SRAM clock pins are left out, because their clock is placed 0.35 to 0.53 ns
-ahead of the register mean at the slow corner by design.
+for at the block's pin. The table gives it from run route-14, as ``make
+latency`` measures it: the routed database with the views' SPEF of each
+corner, which carry sign-off's RC scaling, timed one corner to a session,
+without the derate and with no driver on the clock pins. It starts at an
+ideal edge on the pin, as the Liberty views do, so your clock driver's
+delay and the slew of your edge at the pin come on top. Sign-off times the
+pins driven by an ``sg13g2_buf_4``, which adds to every arrival 0.23 to
+0.25 ns on clk_core and 0.12 ns on clk_host at the slow corner, 0.12 to
+0.13 ns and 0.07 ns at typical, and 0.06 to 0.07 ns and 0.04 ns at the
+fast corner. The SRAM clock pins are left out, because their clock is
+placed 0.35 to 0.53 ns ahead of the register mean at the slow corner by
+design.
 
 .. list-table:: Register clock arrival from the pin, run route-14
    :header-rows: 1
@@ -180,39 +187,39 @@ ahead of the register mean at the slow corner by design.
    * - clk_core
      - slow, 1.08 V, 125 C
      - 11,430
-     - 2.766 ns
-     - 2.502 ns
-     - 3.271 ns
+     - 2.526 ns
+     - 2.255 ns
+     - 3.039 ns
    * - clk_core
      - typical, 1.20 V, 25 C
      - 11,430
-     - 1.717 ns
-     - 1.550 ns
-     - 2.050 ns
+     - 1.590 ns
+     - 1.418 ns
+     - 1.927 ns
    * - clk_core
      - fast, 1.32 V, -40 C
      - 11,430
-     - 1.140 ns
-     - 1.032 ns
-     - 1.377 ns
+     - 1.075 ns
+     - 0.966 ns
+     - 1.314 ns
    * - clk_host
      - slow
      - 143
-     - 0.669 ns
-     - 0.651 ns
-     - 0.699 ns
+     - 0.548 ns
+     - 0.529 ns
+     - 0.578 ns
    * - clk_host
      - typical
      - 143
-     - 0.415 ns
-     - 0.403 ns
-     - 0.434 ns
+     - 0.348 ns
+     - 0.336 ns
+     - 0.367 ns
    * - clk_host
      - fast
      - 143
-     - 0.272 ns
-     - 0.264 ns
-     - 0.285 ns
+     - 0.237 ns
+     - 0.229 ns
+     - 0.249 ns
 
 The functional SDC view names the register nearest the mean at the slow
 corner as the reference of every port delay. Each Liberty view carries a
@@ -360,8 +367,9 @@ Hand-off views
 OpenRCX extraction (``6_final.spef``). Each corner is written in an
 OpenROAD session of its own, because a session with several corners loaded
 gives the fast timing model the slow corner's clock-to-output delays. The
-corner-free views come from the slow session, and the shift SDC from one
-more session.
+corner-free views come from the slow session. Each mode's SDC comes from
+one more session, because the timing model is read from the constraints
+without their port drivers and the SDC keeps them.
 
 .. list-table::
    :header-rows: 1
@@ -385,7 +393,8 @@ more session.
    * - Liberty
      - ``dalby_spc_slow.lib``, ``_typ``, ``_fast``
      - ``write_timing_model`` in functional mode on the built clock tree,
-       with the corner's SPEF and the input drivers set to zero
+       with the corner's SPEF, from the functional constraints read without
+       ``set_driving_cell`` (``flow/view_constraints.tcl``)
      - SoC timing in functional mode
      - shift mode, the test controls, power
    * - netlist
@@ -419,10 +428,20 @@ and the minimum and maximum clock tree path of clk_core and clk_host. The
 reset pins have a setup arc only (``rst_host_n`` against both clocks,
 because it also enters clk_core), from their bounded paths to the
 synchronizers. ``test_mode`` and ``scan_en`` have no arcs, because functional
-mode holds them. The setup and hold constraints are single values for an
-ideal input edge, so the delay of your slow edge through the block's input
-buffer is not in them. The arcs carry no on-chip variation derate, so
-derate them as one cell in your analysis.
+mode holds them. The model is written with no driver on any input, because
+``write_timing_model`` would count a driving cell into every arc of its
+input, and your analysis times your own drivers. The setup and hold
+constraints are therefore single values for an ideal input edge, so the
+delay of your slow edge through the block's input buffer is not in them,
+and the clock tree paths start at an ideal edge on the clock pin. The arcs
+carry no on-chip variation derate, so derate them as one cell in your
+analysis.
+
+``make view-drivers`` checks that the functional constraints, read as the
+views read them, leave no input with a driving cell. It reads them on the
+routed block (CI on the placed block) and must fail on
+``tests/cases/bad_view_drivers.sdc``, which sets a driver on ``clk_core``
+past the reader.
 
 The SDC files resolve every exception and reference to the routed
 netlist's instance names. They keep the constraints' drivers and loads.
@@ -430,8 +449,11 @@ netlist's instance names. They keep the constraints' drivers and loads.
 Run route-14's views
 ~~~~~~~~~~~~~~~~~~~~
 
-Run route-14 wrote its views with the present ``flow/views.tcl``. The
-maximum clock tree path of each Liberty file equals the latest register
-arrival of the table above (3.271, 2.050 and 1.377 ns for clk_core). The
-minimum is an SRAM clock pin's arrival, since the SRAMs are clocked ahead
-of the registers. No SoC timing has been run with the views.
+The views of route-14's routed database were written with the present
+``flow/views.tcl`` for release 1.3. The maximum clock tree path of each
+Liberty file equals the latest register arrival of the table above (3.039,
+1.927 and 1.314 ns for clk_core, 0.578, 0.367 and 0.249 ns for clk_host).
+The minimum for clk_core is an SRAM clock pin's arrival, since the SRAMs
+are clocked ahead of the registers. The fast corner's session, run twice,
+wrote the same Liberty file byte for byte. No SoC timing has been run with
+the views.

@@ -3,8 +3,10 @@
 # One session serves one corner
 # With several corners loaded, the fast timing model takes the slow
 # corner's clock-to-output delays and hides hold misses at the SoC.
+# With VIEW_MODE set, the session writes that mode's SDC and nothing else,
+# since the timing model needs the constraints without their port drivers.
 set corner $::env(VIEW_CORNER)
-set mode func
+set mode {}
 if {[info exists ::env(VIEW_MODE)]} {
     set mode $::env(VIEW_MODE)
 }
@@ -19,6 +21,24 @@ set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32
 read_liberty $platform/sg13g2_stdcell_$cell_corner.lib
 read_liberty $platform/RM_IHPSG13_1P_512x32_c2_bm_bist_$sram_corner.lib
 read_db $results/6_final.odb
+
+# Write the mode's constraints
+# The file keeps the specification's drivers and loads. The slow corner's
+# parasitics, written by that corner's session, come first, because the
+# constraints take their port reference register from the mean clock
+# arrival, as sign-off does.
+if {$mode ne {}} {
+    if {$corner ne "slow" || ![file readable $output/dalby_spc_slow.spef]} {
+        error "views: the $mode SDC is written at the slow corner after its SPEF, and $output/dalby_spc_slow.spef is not there"
+    }
+    read_spef $output/dalby_spc_slow.spef
+    set ::clock_tree_built 1
+    read_sdc constraints/$mode.sdc
+    set_propagated_clock [all_clocks]
+    write_sdc -no_timestamp $output/dalby_spc_$mode.sdc
+    puts "views: $output/dalby_spc_$mode.sdc"
+    exit
+}
 
 # Write the corner's parasitics
 # Sign-off times the slow corner with 1.12 times the extracted capacitance
@@ -44,26 +64,14 @@ close $target
 read_spef $spef
 puts "views: $spef, capacitance times $factor"
 
-# Read the mode's constraints on the built tree
-set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
-set_propagated_clock [all_clocks]
-
-# Write the mode's constraints
-# This comes before the drivers change below, so the file keeps the
-# specification's drivers and loads.
-if {$corner eq "slow"} {
-    write_sdc -no_timestamp $output/dalby_spc_$mode.sdc
-    puts "views: $output/dalby_spc_$mode.sdc"
-}
-if {$mode ne "func"} {
-    exit
-}
-
 # Write the timing model
-# The port drivers are taken off, because the model would otherwise count
-# the SoC's driving cell into every arc.
-set_drive 0 [all_inputs]
+# The functional constraints are read on the built tree without their port
+# drivers (flow/view_constraints.tcl), because the model would otherwise
+# count the SoC's driving cell into every arc.
+source flow/view_constraints.tcl
+set ::clock_tree_built 1
+view_read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
 write_timing_model -library_name dalby_spc_$corner $output/dalby_spc_$corner.lib
 puts "views: $output/dalby_spc_$corner.lib"
 

@@ -21,12 +21,23 @@ set mode [setting CORR_MODE func]
 set sram_lead [setting CORR_SRAM_LEAD 0.4]
 set lead_tolerance [setting CORR_LEAD_TOLERANCE 0.15]
 
+# With CORR_LATENCY=1 the script measures the latency table of the
+# integration notes: all three corners, each with the views' SPEF of its
+# corner from CORR_VIEWS, no on-chip variation derate and no port drivers,
+# as the Liberty views are written.
+set latency [setting CORR_LATENCY 0]
+set views [setting CORR_VIEWS build/views]
+set corners {slow fast}
+if {$latency} {
+    set corners {slow typ fast}
+}
+
 # Measure each corner in a session of its own
 # A clock's latency mixes corners when several are loaded, so the script
 # runs itself once per corner.
 if {![info exists ::env(CORR_CORNER)]} {
     set failed 0
-    foreach corner {slow fast} {
+    foreach corner $corners {
         puts "clock_skew: $corner corner"
         if {[catch {exec env CORR_CORNER=$corner openroad -exit -no_init -no_splash -threads 1 [info script] \
                 >@ stdout 2>@ stderr}]} {
@@ -40,6 +51,9 @@ if {![info exists ::env(CORR_CORNER)]} {
     exit 0
 }
 set corner $::env(CORR_CORNER)
+if {$latency} {
+    set spef $views/dalby_spc_$corner.spef
+}
 
 if {![file readable $design]} {
     fail "cannot read $design"
@@ -71,7 +85,14 @@ if {$spef ne ""} {
     set parasitics "placement estimate"
 }
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+if {$latency} {
+    source flow/view_constraints.tcl
+    view_read_constraints constraints/$mode.sdc
+    unset_timing_derate
+    set parasitics "$parasitics, no derate, no port drivers"
+} else {
+    read_sdc constraints/$mode.sdc
+}
 set_propagated_clock [all_clocks]
 puts "clock_skew: [file tail $design], $corner corner, $mode mode, $parasitics"
 

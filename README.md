@@ -105,7 +105,9 @@ The IHP SG13G2 PDK must be installed in `$PDK_ROOT/ihp-sg13g2`.
 | `make units` | cell count per unit |
 | `python3 model/gen_cases.py` | rewrites the test vectors from the model |
 | `make final` | the flow to GDS: synthesis, floorplan, placement with scan stitching, clock tree, routing, repair on the extracted routed block, fill |
-| `make views` | the hand-off views in `build/views`: Liberty and SPEF for each corner, LEF, netlists, SDC for each mode and GDS |
+| `make views` | the hand-off views in `build/views`: Liberty and SPEF for each corner, LEF, netlists, SDC for each mode and GDS; the Liberty timing models are written from the constraints without their port drivers |
+| `make view-drivers` | the check that the constraints, read as the views read them, leave no input with a driving cell, on the routed block (CI runs it on the placed block) |
+| `make latency` | the clock latency table of the integration notes, from the views' SPEF, one corner to a session |
 | `make signoff` | `make views`, the project's own checks and `signoff run --record`, which writes `runs/signoff.csv`; the target fails if any of them fails |
 | `make scan-shift`, `make four-state` | the netlist simulations of the verification page |
 | `make corr-rc`, `corr-slack`, `corr-stages`, `clock-skew`, `utilization` | the measurements of the correlation record |
