@@ -22,7 +22,7 @@ CI_TARGETS += ci-function ci-flow ci-early
 .DEFAULT_GOAL := ci-flow
 
 .PHONY: ci ci-function ci-early bench ci-flow platform inputs synth units floorplan place place-global views power-sources \
-	place-report place-units cts route final signoff scan-shift four-state simulation-tests corr-rc corr-slack corr-stages clock-skew utilization corr-tests check-flow check-floorplan check-tests reset-paths view-drivers latency clean-flow
+	place-report place-units cts route final signoff scan-shift four-state simulation-tests corr-rc corr-slack corr-stages clock-skew utilization corr-tests check-flow check-floorplan check-tests reset-paths view-drivers lef-antenna latency clean-flow
 
 ci: $(CI_TARGETS)
 
@@ -72,6 +72,30 @@ views: final
 	for mode in func shift; do \
 		$(RUN)"VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_DIR=$(BUILD)/views openroad -exit -no_init -no_splash flow/views.tcl" || exit 1; \
 	done
+	$(RUN)"LEF_DB=$(RESULTS)/6_final.odb LEF_FILE=$(BUILD)/views/dalby_spc.lef openroad -python -exit -no_splash flow/lef_antenna.py"
+
+# The LEF's antenna data. flow/lef_antenna.py must fail on a LEF pin that is
+# no port of the given database. Unless LEF_VIEW is empty, the probe top's
+# check_antennas must flag a long wire into the hand-off LEF's clk_host, and
+# must pass it once the LEF's antenna lines are taken out.
+LEF_DESIGN ?= $(RESULTS)/6_final.odb
+LEF_VIEW ?= $(BUILD)/views/dalby_spc.lef
+
+lef-antenna:
+	mkdir -p $(BUILD)/corr
+	cp tests/cases/bad_lef_antenna.lef $(BUILD)/corr/bad_lef_antenna.lef
+	! $(RUN)"LEF_DB=$(LEF_DESIGN) LEF_FILE=$(BUILD)/corr/bad_lef_antenna.lef openroad -python -exit -no_splash flow/lef_antenna.py" > $(BUILD)/corr/bad_lef_antenna.log 2>&1
+	grep -q 'lef_antenna: FAIL LEF pin clk_spare is no signal port' $(BUILD)/corr/bad_lef_antenna.log
+	@echo "lef-antenna: the script failed on its bad input"
+	if [ -z "$(LEF_VIEW)" ]; then \
+		echo "lef-antenna: the probe top was not run, since LEF_VIEW is empty"; \
+	else \
+		$(RUN)"PROBE_LEF=$(LEF_VIEW) openroad -exit -no_init -no_splash -threads 1 scripts/lef_antenna_probe.tcl" && \
+		sed '/ANTENNA/d' $(LEF_VIEW) > $(BUILD)/corr/bare.lef && \
+		! $(RUN)"PROBE_LEF=$(BUILD)/corr/bare.lef openroad -exit -no_init -no_splash -threads 1 scripts/lef_antenna_probe.tcl" > $(BUILD)/corr/bad_lef_probe.log 2>&1 && \
+		grep -q 'lef_probe: FAIL check_antennas passed' $(BUILD)/corr/bad_lef_probe.log && \
+		echo "lef-antenna: the probe failed on the LEF without antenna data"; \
+	fi
 
 # The timing model's constraints keep no port driver, on a given database
 # and on a bad input that sets one past the reader
@@ -156,7 +180,7 @@ reset-paths:
 # Full sign-off: the block to GDS, the hand-off views, the project's own
 # checks and the sign-off command, which writes runs/signoff.csv. Every check
 # runs, and the target fails if any of them failed.
-OWN_CHECKS := scan-shift four-state simulation-tests corr-rc corr-slack corr-stages clock-skew utilization corr-tests check-tests reset-paths view-drivers
+OWN_CHECKS := scan-shift four-state simulation-tests corr-rc corr-slack corr-stages clock-skew utilization corr-tests check-tests reset-paths view-drivers lef-antenna
 
 # The project's checks run one after another beside the sign-off command.
 signoff: views
@@ -217,7 +241,7 @@ check-tests: platform
 ci-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects
 	start=$$(date +%s); \
-	if $(MAKE) --no-print-directory -k check-flow check-floorplan check-tests reset-paths view-drivers RESET_DESIGN=$(RESULTS)/3_3_place_gp.odb VIEW_DESIGN=$(RESULTS)/3_3_place_gp.odb; then \
+	if $(MAKE) --no-print-directory -k check-flow check-floorplan check-tests reset-paths view-drivers lef-antenna RESET_DESIGN=$(RESULTS)/3_3_place_gp.odb VIEW_DESIGN=$(RESULTS)/3_3_place_gp.odb LEF_DESIGN=$(RESULTS)/3_3_place_gp.odb LEF_VIEW=; then \
 		echo "ci-flow: passed in $$(( $$(date +%s) - start )) s"; \
 	else \
 		echo "ci-flow: FAILED after $$(( $$(date +%s) - start )) s"; \

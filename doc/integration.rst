@@ -382,14 +382,17 @@ without their port drivers and the SDC keeps them.
    * - GDS
      - ``dalby_spc.gds``
      - the flow's final GDS, with the kit's cell and SRAM layouts merged
-       in, top cell ``dalby_spc``
+       in, top cell ``dalby_spc``; the flow streams it again at each ``make
+       views``, which changes only the dates in its header
      - merging into the SoC, DRC and LVS
      - a density check of the block alone, since it holds no metal fill
    * - LEF
      - ``dalby_spc.lef``
-     - ``write_abstract_lef -bloat_occupied_layers``
-     - floorplan, placement and routing of the SoC
-     - antenna checks of your nets at the block's pins (no antenna data)
+     - ``write_abstract_lef -bloat_occupied_layers``, with antenna data
+       added to each signal pin by ``flow/lef_antenna.py``
+     - floorplan, placement and routing of the SoC, antenna checks of
+       your nets at the block's pins
+     - cut-layer antenna checks (no cut areas)
    * - Liberty
      - ``dalby_spc_slow.lib``, ``_typ``, ``_fast``
      - ``write_timing_model`` in functional mode on the built clock tree,
@@ -421,6 +424,30 @@ The LEF has the block's size, its 516 signal pins and its VDD and VSS
 straps as TopMetal1 pins. Its obstructions cover the whole outline on
 Metal1 to Metal5 and on TopMetal1, so your signals cannot cross the block
 below TopMetal2. It has no TopMetal2 shape.
+
+Each signal pin of the LEF carries the antenna data of its net inside the
+block, from the routed database: ``ANTENNAGATEAREA`` (under
+``ANTENNAMODEL OXIDE1``) sums the kit's gate areas of the cell inputs on
+the net, ``ANTENNADIFFAREA`` the kit's diffusion areas of its drivers and
+diodes, and ``ANTENNAPARTIALMETALAREA`` gives the pin's shapes and the
+net's routed wires on each metal layer. Vias' cut areas are not given. In
+route-14's LEF the 327 inputs have gate areas of 0.1092 to 1.4508 um2 and
+no diffusion, and the 189 outputs diffusion areas of 0.7068 to 0.7086 um2.
+The script reads the LEF back into OpenROAD and fails unless the gate and
+diffusion areas read back as written, every input has a gate area and
+every output a diffusion area. This OpenROAD has no getter for a pin's
+partial metal area, so those lines are not read back, and its
+``check_antennas`` does not use them: it counts your wires against the
+block's gate area only.
+
+``make lef-antenna`` runs a probe top (``tests/cases/lef_antenna_probe.def``)
+with the LEF: a 3,500 um Metal2 wire into ``clk_host`` and a 10 um one into
+``clk_core``. ``check_antennas`` must flag the first (a ratio of 965
+against 200 on route-14's LEF) and pass the second, and it must flag
+nothing once the antenna lines are taken out of the LEF. The script
+itself must fail on ``tests/cases/bad_lef_antenna.lef``, whose pin is no
+port of the block. CI runs that last case on the placed block, without the
+probe, since CI builds no LEF.
 
 Each Liberty file has a setup and a hold constraint for every clocked input
 against its clock, a clock-to-output table over the load for every output,

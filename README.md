@@ -27,8 +27,10 @@ met: the estimate is up to 1.162 ns pessimistic against extraction,
 because it wires every pin to the centre of its 7.2 um global-route cell,
 and no setting of the flow's OpenROAD changes that. Sign-off cannot check
 reset-domain crossings, so `make reset-paths` stands in for that item
-(see Open items). Release 1.2 goes out from route-14
-(`runs/release-1.2.rst`); release 1.1 was route-13.
+(see Open items). Release 1.3 goes out from route-14
+(`runs/release-1.3.rst`): release 1.2's layout, with Liberty timing models
+that no longer count the constraints' port driver into their arcs, as
+release 1.2's did. Release 1.1 was route-13.
 
 **RTL freeze.** The RTL was frozen at the state of run place-3, with the
 outline for 56% at 1.4:1: a core of 2,187.36 x 1,561.14 um and a die of
@@ -105,8 +107,9 @@ The IHP SG13G2 PDK must be installed in `$PDK_ROOT/ihp-sg13g2`.
 | `make units` | cell count per unit |
 | `python3 model/gen_cases.py` | rewrites the test vectors from the model |
 | `make final` | the flow to GDS: synthesis, floorplan, placement with scan stitching, clock tree, routing, repair on the extracted routed block, fill |
-| `make views` | the hand-off views in `build/views`: Liberty and SPEF for each corner, LEF, netlists, SDC for each mode and GDS; the Liberty timing models are written from the constraints without their port drivers |
+| `make views` | the hand-off views in `build/views`: Liberty and SPEF for each corner, LEF with antenna data, netlists, SDC for each mode and GDS; the Liberty timing models are written from the constraints without their port drivers |
 | `make view-drivers` | the check that the constraints, read as the views read them, leave no input with a driving cell, on the routed block (CI runs it on the placed block) |
+| `make lef-antenna` | the LEF antenna script on its bad input, and a probe top whose `check_antennas` must flag a long wire into the hand-off LEF's `clk_host` (CI runs the first on the placed block) |
 | `make latency` | the clock latency table of the integration notes, from the views' SPEF, one corner to a session |
 | `make signoff` | `make views`, the project's own checks and `signoff run --record`, which writes `runs/signoff.csv`; the target fails if any of them fails |
 | `make scan-shift`, `make four-state` | the netlist simulations of the verification page |
@@ -153,6 +156,8 @@ Open items with their figures stand in `signoff/pending`. The main ones:
   a reset close to an edge can leave one of them metastable for that
   cycle, which then has a full cycle to settle before an SRAM input
   register samples it. No check covers that.
+- No SoC timing has been run with the Liberty views, and the LEF's
+  antenna data leaves out the vias' cut areas.
 - Two parts of the interface rules cannot be seen at the ports and are not
   checked: whether a map write cut short by a host reset was still waiting,
   and the cycle of a `STICKY` event itself (see `doc/interface.rst`).
