@@ -22,7 +22,7 @@ CI_TARGETS += ci-function ci-flow ci-early
 .DEFAULT_GOAL := ci-flow
 
 .PHONY: ci ci-function ci-early bench ci-flow platform inputs synth units floorplan place place-global views power-sources \
-	place-report place-units cts route final signoff scan-shift four-state simulation-tests corr-rc corr-slack corr-stages clock-skew utilization corr-tests check-flow check-floorplan check-tests reset-paths view-drivers lef-antenna latency clean-flow
+	place-report place-units cts route final signoff scan-shift four-state simulation-tests corr-rc corr-slack corr-stages clock-skew utilization corr-tests check-flow check-floorplan check-tests reset-paths view-drivers lef-antenna latency antenna-strict clean-flow
 
 ci: $(CI_TARGETS)
 
@@ -143,6 +143,11 @@ clock-skew:
 	$(RUN)"openroad -exit -no_init -no_splash -threads 1 scripts/clock_skew.tcl" || status=1; \
 	$(RUN)"CORR_DESIGN=$(RESULTS)/6_final.odb CORR_SPEF=$(RESULTS)/6_final.spef openroad -exit -no_init -no_splash -threads 1 scripts/clock_skew.tcl" || status=1; \
 	exit $$status
+
+# Antenna ratios of the routed block's GDS under a stricter copy of the
+# kit's deck (a measurement of about 20 minutes, not a check)
+antenna-strict:
+	bash scripts/antenna_strict.sh $(RESULTS)/6_final.gds $(BUILD)/antenna_strict
 
 # Clock latency of the routed block from the views' SPEF, one corner to a
 # session, as the integration notes give it and the Liberty views carry it

@@ -196,7 +196,8 @@ Sign-off findings
 
 These rows do not come from a review of the plan. Row 18 comes from a
 simulation of the interface rules on the RTL, the others from reading the
-sign-off and the records of run route-3.
+sign-off and the records of run route-3; rows 44 and 45 from reading the
+hand-off views against the sign-off command's notes on the flow.
 
 .. list-table::
    :header-rows: 1
@@ -519,3 +520,30 @@ sign-off and the records of run route-3.
      - the write got through on the RTL of release 1.1 and no longer does
        (seeds 1 to 3); ``make reset-paths`` finds 17 asynchronously reset
        start registers on that RTL and none on route-14
+   * - 44
+     - The Liberty views of release 1.2 counted the constraints'
+       ``sg13g2_buf_4`` port driver into every arc: ``write_timing_model``
+       takes an input's driving cell into its arcs, and ``set_drive 0``
+       did not take it off. Clock tree paths were up to 0.247 ns too long
+       at the slow corner and 0.066 ns at the fast one, so an SoC would
+       count its drivers twice and read hold better than it is.
+     - high
+     - The models are written from the functional constraints read with
+       ``set_driving_cell`` made a no-op (``flow/view_constraints.tcl``),
+       and each mode's SDC, which keeps the drivers, from a session of its
+       own.
+     - ``make view-drivers``; ``make latency``; release 1.3's views of
+       route-14
+     - the check passes on route-14 and fails on its bad input; each
+       model's maximum clock tree path equals the latest register arrival
+       with no driver (3.039, 1.927, 1.314 ns for clk_core)
+   * - 45
+     - The hand-off LEF had no antenna data, so an SoC's
+       ``check_antennas`` saw no gate behind the block's inputs and passed
+       any wire into them.
+     - medium
+     - ``flow/lef_antenna.py`` adds each signal pin's gate, diffusion and
+       partial metal areas from the routed database.
+     - ``make lef-antenna`` (probe top); release 1.3's views of route-14
+     - the probe's 3,500 um wire into ``clk_host`` is flagged with the data
+       (ratio 965 against 200) and passed without it

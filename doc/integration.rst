@@ -449,6 +449,14 @@ itself must fail on ``tests/cases/bad_lef_antenna.lef``, whose pin is no
 port of the block. CI runs that last case on the placed block, without the
 probe, since CI builds no LEF.
 
+Inside the block, sign-off's antenna check and the kit's DRC deck pass
+every net. ``make antenna-strict`` runs a stricter copy of the kit's
+antenna deck, made from it at run time, which counts a driver or diode
+only from the metal layer at which it joins a gate's net. On route-14's
+GDS (1,152 s) it marks three gates (six gate polygons) with cumulative
+ratios of 200.1, 200.4 and 201.8 against the limit of 200, at (1509.3,
+807.2), (660.2, 1157.2) and (1990.9, 904.0) um. No run has repaired them.
+
 Each Liberty file has a setup and a hold constraint for every clocked input
 against its clock, a clock-to-output table over the load for every output,
 and the minimum and maximum clock tree path of clk_core and clk_host. The

@@ -110,6 +110,7 @@ The IHP SG13G2 PDK must be installed in `$PDK_ROOT/ihp-sg13g2`.
 | `make views` | the hand-off views in `build/views`: Liberty and SPEF for each corner, LEF with antenna data, netlists, SDC for each mode and GDS; the Liberty timing models are written from the constraints without their port drivers |
 | `make view-drivers` | the check that the constraints, read as the views read them, leave no input with a driving cell, on the routed block (CI runs it on the placed block) |
 | `make lef-antenna` | the LEF antenna script on its bad input, and a probe top whose `check_antennas` must flag a long wire into the hand-off LEF's `clk_host` (CI runs the first on the placed block) |
+| `make antenna-strict` | the antenna ratios of the routed GDS under a stricter copy of the kit's deck, a measurement of about 20 minutes |
 | `make latency` | the clock latency table of the integration notes, from the views' SPEF, one corner to a session |
 | `make signoff` | `make views`, the project's own checks and `signoff run --record`, which writes `runs/signoff.csv`; the target fails if any of them fails |
 | `make scan-shift`, `make four-state` | the netlist simulations of the verification page |
@@ -158,6 +159,9 @@ Open items with their figures stand in `signoff/pending`. The main ones:
   register samples it. No check covers that.
 - No SoC timing has been run with the Liberty views, and the LEF's
   antenna data leaves out the vias' cut areas.
+- A stricter copy of the kit's antenna deck, run once on route-14's GDS,
+  marks three gates inside the block at cumulative ratios of 200.1 to
+  201.8 against 200 (see the integration notes); sign-off passes them.
 - Two parts of the interface rules cannot be seen at the ports and are not
   checked: whether a map write cut short by a host reset was still waiting,
   and the cycle of a `STICKY` event itself (see `doc/interface.rst`).
