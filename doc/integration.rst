@@ -172,7 +172,7 @@ pins driven by an ``sg13g2_buf_4``, which adds to every arrival 0.23 to
 0.25 ns on clk_core and 0.12 ns on clk_host at the slow corner, 0.12 to
 0.13 ns and 0.07 ns at typical, and 0.06 to 0.07 ns and 0.04 ns at the
 fast corner. The SRAM clock pins are left out, because their clock is
-placed 0.35 to 0.53 ns ahead of the register mean at the slow corner by
+placed 0.34 to 0.53 ns ahead of the register mean at the slow corner by
 design.
 
 .. list-table:: Register clock arrival from the pin, run route-14
@@ -453,7 +453,7 @@ Inside the block, sign-off's antenna check and the kit's DRC deck pass
 every net. ``make antenna-strict`` runs a stricter copy of the kit's
 antenna deck, made from it at run time, which counts a driver or diode
 only from the metal layer at which it joins a gate's net. On route-14's
-GDS (1,152 s) it marks three gates (six gate polygons) with cumulative
+GDS (1,051 s) it marks three gates (six gate polygons) with cumulative
 ratios of 200.1, 200.4 and 201.8 against the limit of 200, at (1509.3,
 807.2), (660.2, 1157.2) and (1990.9, 904.0) um. No run has repaired them.
 

@@ -151,3 +151,9 @@ Closed since release 1.1
   CTS margin's reason rests on that basis.
 * The documents close eight open points of the interface and the
   specification and correct three statements.
+
+Release 1.3 replaces this one. It has the same layout. Its Liberty timing
+models no longer count the constraints' ``sg13g2_buf_4`` port driver into
+every arc, as this release's did (clock tree paths up to 0.247 ns too long
+at the slow corner), and its LEF carries antenna data, which this
+release's lacked (see release 1.3).

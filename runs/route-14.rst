@@ -152,3 +152,11 @@ Not checked or not met
   checkout's ``make signoff`` had read its list of checks before the check
   was added.
 * Density was not checked, and the GDS holds no metal fill.
+
+Views written again
+-------------------
+
+Route-14's Liberty views counted the constraints' port driver into every
+arc, and its LEF had no antenna data (design review rows 44 and 45).
+``make views`` at 47d1874 wrote them again from the same database for
+release 1.3; its record gives the changes.

@@ -29,8 +29,8 @@ and no setting of the flow's OpenROAD changes that. Sign-off cannot check
 reset-domain crossings, so `make reset-paths` stands in for that item
 (see Open items). Release 1.3 goes out from route-14
 (`runs/release-1.3.rst`): release 1.2's layout, with Liberty timing models
-that no longer count the constraints' port driver into their arcs, as
-release 1.2's did. Release 1.1 was route-13.
+that no longer count the constraints' port driver into their arcs, and a
+LEF with antenna data on every signal pin. Release 1.1 was route-13.
 
 **RTL freeze.** The RTL was frozen at the state of run place-3, with the
 outline for 56% at 1.4:1: a core of 2,187.36 x 1,561.14 um and a die of
