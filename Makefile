@@ -22,7 +22,7 @@ CI_TARGETS += ci-function ci-flow ci-early
 .DEFAULT_GOAL := ci-flow
 
 .PHONY: ci ci-function ci-early bench ci-flow platform inputs synth units floorplan place place-global views power-sources \
-	place-report place-units cts route final signoff scan-shift four-state simulation-tests corr-rc corr-slack corr-stages clock-skew utilization corr-tests check-flow check-floorplan check-tests reset-paths view-drivers lef-antenna latency antenna-strict clean-flow
+	place-report place-units cts route final signoff scan-shift four-state simulation-tests corr-rc corr-slack corr-stages clock-skew utilization corr-tests check-flow check-floorplan check-tests reset-paths view-drivers lef-antenna latency antenna-strict density clean-flow
 
 ci: $(CI_TARGETS)
 
@@ -148,6 +148,17 @@ clock-skew:
 # kit's deck (a measurement of about 20 minutes, not a check)
 antenna-strict:
 	bash scripts/antenna_strict.sh $(RESULTS)/6_final.gds $(BUILD)/antenna_strict
+
+# Density of the routed block's GDS under the kit's density deck, without
+# fill (a measurement of about 7 minutes, not a check)
+DENSITY_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/density.drc
+
+density:
+	rm -rf $(BUILD)/density
+	mkdir -p $(BUILD)/density
+	klayout -b -r $(DENSITY_DECK) -rd input=$(RESULTS)/6_final.gds -rd topcell=dalby_spc \
+		-rd report=$(BUILD)/density/density.lyrdb -rd log=$(BUILD)/density/deck.log > $(BUILD)/density/density.log 2>&1
+	grep 'Density %' $(BUILD)/density/density.log | sed 's/.*: /density: /'
 
 # Clock latency of the routed block from the views' SPEF, one corner to a
 # session, as the integration notes give it and the Liberty views carry it

@@ -385,7 +385,7 @@ without their port drivers and the SDC keeps them.
        in, top cell ``dalby_spc``; the flow streams it again at each ``make
        views``, which changes only the dates in its header
      - merging into the SoC, DRC and LVS
-     - a density check of the block alone, since it holds no metal fill
+     - a density check of the block alone, since it holds no fill
    * - LEF
      - ``dalby_spc.lef``
      - ``write_abstract_lef -bloat_occupied_layers``, with antenna data
@@ -424,6 +424,49 @@ The LEF has the block's size, its 516 signal pins and its VDD and VSS
 straps as TopMetal1 pins. Its obstructions cover the whole outline on
 Metal1 to Metal5 and on TopMetal1, so your signals cannot cross the block
 below TopMetal2. It has no TopMetal2 shape.
+
+The GDS holds no fill of any layer. ``make density`` runs the kit's
+density deck on it. On route-14's GDS (413 s) Activ and every metal layer
+lie below their minimum, so your fill must bring them up over the block:
+
+.. list-table:: Density of route-14's GDS without fill, kit's density deck
+   :header-rows: 1
+
+   * - Layer
+     - Density
+     - Kit's range
+   * - Activ
+     - 31.80%
+     - 35% to 55%
+   * - GatPoly
+     - 18.68%
+     - at least 15%
+   * - Metal1
+     - 28.44%
+     - 35% to 60%
+   * - Metal2
+     - 16.87%
+     - 35% to 60%
+   * - Metal3
+     - 21.40%
+     - 35% to 60%
+   * - Metal4
+     - 14.33%
+     - 35% to 60%
+   * - Metal5
+     - 11.99%
+     - 35% to 60%
+   * - TopMetal1
+     - 2.85%
+     - 25% to 70%
+   * - TopMetal2
+     - 0%
+     - 25% to 70%
+
+The deck marks one item each under the global rules AFil.g, M1.j to M5.j,
+TM1.c and TM2.c, and 15 windows each under M2Fil.h to M5Fil.h (under 25%
+in an 800 x 800 um window). All of them are minimum-density rules; no
+maximum is broken.
 
 Each signal pin of the LEF carries the antenna data of its net inside the
 block, from the routed database: ``ANTENNAGATEAREA`` (under

@@ -146,7 +146,9 @@ beside a CI run on the same machine, took 33 minutes and ends like this::
 The record check compared every figure with route-14's recording run and
 passed. In a release of this size the command leaves out the kit's extra
 DRC rules and the density check. Route-14's recording run ran the extra
-rules with 0 errors (7,063 s). Density was checked in neither run. On the
+rules with 0 errors (7,063 s). Density was checked in neither run; ``make
+density`` on the same build found Activ and every metal layer below their
+minimum, as a GDS without fill must be (see the integration notes). On the
 same build ``make view-drivers``, ``make lef-antenna``, ``make latency``
 and ``make reset-paths`` passed, the last in release 1.2's record.
 ``make antenna-strict`` (1,051 s) marked three gates inside the block at
@@ -164,7 +166,8 @@ Open
   stands in, and reads one cycle of logic only.
 * One mutant survives (``solve_live`` held at 1 in ``ne_issuing``), with no
   proof of equivalence.
-* Density is checked by no run, and the GDS holds no metal fill.
+* The GDS holds no fill, and Activ and every metal layer lie below their
+  minimum density (``make density``); fill is left to the SoC.
 * Three gates inside the block stand at antenna ratios of 200.1 to 201.8
   against 200 under the stricter deck (``make antenna-strict``).
 * The LEF's antenna data leaves out the vias' cut areas, and this

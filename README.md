@@ -146,8 +146,10 @@ Open items with their figures stand in `signoff/pending`. The main ones:
   a finer grid made by scaling the tracks did not converge (see
   `doc/correlation.rst`).
 - `signoff run --release` leaves out the kit's extra DRC rules and density
-  at this size. The recording runs ran the extra rules with 0 errors; no
-  run has checked density, and the GDS holds no metal fill.
+  at this size. The recording runs ran the extra rules with 0 errors. The
+  GDS holds no metal fill, and under the kit's density deck (`make
+  density`, on route-14's GDS) Activ and every metal layer lie below their
+  minimum density; fill is left to the SoC (see the integration notes).
 - One mutant survives: the sequencer's `solve_live` held at 1 in
   `ne_issuing`, which shows at no port (see the verification page).
 - Reset-domain crossings: sign-off cannot check them, and `make
