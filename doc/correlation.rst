@@ -1434,6 +1434,7 @@ show only the trend. A finer grid lowers the short nets' excess C and
 halves the mean pessimism, but nets under 5 um still read 1.9 times their
 extracted C, 231 of the 500 endpoints stay more than 0.25 ns off, and with
 congestion iterations the finer grids did not converge. The flow keeps the
+router's own grid.
 
 The pin wires, measured on route-12
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1523,7 +1524,6 @@ short nets is therefore in the estimator, as this version builds it. The
 layer values cannot take it up without breaking the layer RC target,
 because the same Metal2 value serves the pin wires and 26% of the routed
 wire.
-router's own grid.
 
 Figures of route-1
 ~~~~~~~~~~~~~~~~~~
