@@ -111,6 +111,7 @@ The IHP SG13G2 PDK must be installed in `$PDK_ROOT/ihp-sg13g2`.
 | `make view-drivers` | the check that the constraints, read as the views read them, leave no input with a driving cell, on the routed block (CI runs it on the placed block) |
 | `make lef-antenna` | the LEF antenna script on its bad input, and a probe top whose `check_antennas` must flag a long wire into the hand-off LEF's `clk_host` (CI runs the first on the placed block) |
 | `make antenna-strict` | the antenna ratios of the routed GDS under a stricter copy of the kit's deck, a measurement of about 20 minutes |
+| `make density` | the kit's density deck on the routed GDS, which holds no fill, a measurement of about 7 minutes |
 | `make latency` | the clock latency table of the integration notes, from the views' SPEF, one corner to a session |
 | `make signoff` | `make views`, the project's own checks and `signoff run --record`, which writes `runs/signoff.csv`; the target fails if any of them fails |
 | `make scan-shift`, `make four-state` | the netlist simulations of the verification page |
@@ -127,7 +128,8 @@ clone.
 
 Sign-off is the `signoff` command alone. Only SIGNOFF PASS signs the block
 off. The project's own scripts cover what the command does not measure
-(scan shift, four-state reset, correlation, SRAM clock lead). One of them
+(scan shift, four-state reset, correlation, SRAM clock lead, and the
+hand-off views' port drivers and antenna data). One of them
 stands in where the command cannot serve the design: sign-off's crossings
 check does not judge reset-domain crossings, so `make reset-paths` checks
 the core reset's paths into the SRAM input registers and csr's decision,
